@@ -1,0 +1,168 @@
+Interface
+=========
+
+Tvertsa-RDE has two packet links, a register port, scan ports and two clock and reset pairs.
+This chapter gives what can be seen at those ports and in the registers.
+It is the reference for the testbench and the reference model.
+
+Ports
+-----
+
+=================  ====  =====  ======  ==========  ==========================================
+Port               Dir   Width  Edge    Clock       Function
+=================  ====  =====  ======  ==========  ==========================================
+``clk``            in    1      south               core clock, 850 MHz
+``rst_n``          in    1      south               core reset, active low, asynchronous
+``cfg_clk``        in    1      south               register port clock, 100 MHz
+``cfg_rst_n``      in    1      south               register port reset, active low, asynchronous
+``in_valid``       in    1      west    ``clk``     arrival link valid
+``in_ready``       out   1      west    ``clk``     arrival link ready
+``in_header``      in    512    west    ``clk``     header vector
+``in_meta``        in    32     west    ``clk``     metadata
+``out_valid``      out   1      east    ``clk``     egress link valid
+``out_ready``      in    1      east    ``clk``     egress link ready
+``out_header``     out   512    east    ``clk``     header vector
+``out_meta``       out   32     east    ``clk``     metadata
+``cfg_req``        in    1      south   ``cfg_clk`` request level
+``cfg_write``      in    1      south   ``cfg_clk`` 1 for a write
+``cfg_addr``       in    16     south   ``cfg_clk`` word address
+``cfg_wdata``      in    32     south   ``cfg_clk`` write data
+``cfg_ack``        out   1      south   ``cfg_clk`` acknowledge level
+``cfg_rdata``      out   32     south   ``cfg_clk`` read data
+``scan_en``        in    1      south               scan shift enable, 0 in operation
+``scan_in``        in    32     south               scan chain inputs
+``scan_out``       out   32     south               scan chain outputs
+=================  ====  =====  ======  ==========  ==========================================
+
+Packet links
+------------
+
+Both links transfer a word on a rising edge of ``clk`` at which valid and ready are both high.
+A header vector holds 64 bytes, and byte ``n`` is ``header[8n+7:8n]``.
+
+``in_ready`` may depend only on registers.
+The engine keeps ``in_ready`` low after a core reset until ``CONTROL.ENABLE`` is set, and while it is clear.
+``out_valid`` stays high, with ``out_header`` and ``out_meta`` unchanged, until the transfer.
+The engine raises ``out_valid`` whatever the level of ``out_ready``, so a sink may wait for ``out_valid`` before it raises ``out_ready``.
+
+Headers leave in the order in which their last pass completes.
+``out_meta`` is the ``in_meta`` that arrived with the header, unchanged.
+
+Processing
+----------
+
+Each accepted header gets a 16-bit timestamp, the count of headers accepted before it since the core reset, modulo 2^16.
+Timestamp ``a`` is older than ``b`` when ``(a - b) mod 2^16`` is at least 2^15.
+
+Each cycle the engine issues at most one pass.
+It issues the oldest, by timestamp, of the next arrival and the packets that wait for another pass.
+The first pass of a packet runs the program at ``in_meta[5:0]``.
+
+A pass runs as follows:
+
+1. The program word at the packet's program counter is read (format below).
+2. The key is formed from the header: key byte ``k`` is header byte ``SELECT[k]`` for ``k`` below ``KEY_BYTES``, and 0 for the others up to 15.
+3. Each of the four ways computes its index from the key and the seed (below), and reads the entry at that index.
+4. A way hits when its entry is valid and its 128-bit key equals the lookup key. When several ways hit, the lowest-numbered way wins.
+5. On a hit, for each action byte ``j`` (0 to 3) whose enable is set, header byte ``OFFSET[j]`` becomes byte ``j`` of the winning entry's action data. When two enabled action bytes name the same offset, the higher-numbered one wins. On a miss the header is unchanged.
+6. The pass count rises by one. The next program counter and the finish flag are those for a hit or for a miss.
+7. A packet whose finish flag is set, or that has now completed nine passes, leaves on the egress link. A packet that leaves after its ninth pass with the finish flag clear counts in ``PASS_LIMIT``.
+8. Any other packet waits with its new header and program counter, and runs its next pass when it is again the oldest candidate.
+
+With ``KEY_BYTES`` = 16 every key byte is selected.
+
+Hash
+^^^^
+
+The index of way ``w`` (0 to 3) is::
+
+    index[w] = SEED[8w+7:8w] ^ rotl8(key byte 0, (0 + 3w) mod 8) ^ ... ^ rotl8(key byte 15, (15 + 3w) mod 8)
+
+where ``rotl8(x, r)`` rotates the byte ``x`` left by ``r`` bits, so that ``rotl8(8'b1000_0001, 1)`` is ``8'b0000_0011``.
+
+Program word
+^^^^^^^^^^^^
+
+============  ==========  ===================================================
+Bits          Field       Meaning
+============  ==========  ===================================================
+95:0          SELECT      key byte ``k`` selects header byte ``[6k+5:6k]``
+127:96        SEED        hash seed
+155:128       ACTION      action byte ``j`` at ``[128+7j+6:128+7j]``: bit 6 enable, bits 5:0 ``OFFSET[j]``
+161:156       HIT_PC      next program counter on a hit
+162           HIT_FINISH  leave after a hit
+168:163       MISS_PC     next program counter on a miss
+169           MISS_FINISH leave after a miss
+255:170                   reserved, write 0
+============  ==========  ===================================================
+
+Throughput and latency
+^^^^^^^^^^^^^^^^^^^^^^
+
+With ``out_ready`` held high and no register-port access, the engine issues a pass in every cycle in which a candidate exists.
+The latency of a one-pass packet into an idle engine, from the edge that accepts it at the west pins to the edge after which ``out_valid`` shows it, is 8 cycles (the bound is 11).
+
+Register port
+-------------
+
+The register port uses a four-phase handshake on levels.
+The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds all four until it sees ``cfg_ack`` high.
+``cfg_rdata`` is valid while ``cfg_ack`` is high.
+The master then lowers ``cfg_req``, and waits for ``cfg_ack`` to fall before the next request.
+Every request gets exactly one acknowledge.
+A write to a read-only or unmapped address is acknowledged and has no effect, and a read of an unmapped address returns 0.
+
+Register map
+^^^^^^^^^^^^
+
+Addresses are word addresses.
+
+=============  ==========  ======  ==============================================================================
+Address        Name        Access  Contents
+=============  ==========  ======  ==============================================================================
+0x0000         CONTROL     RW      bit 0 ENABLE, other bits read 0; reset 0 by the core reset
+0x0001         STATUS      RO      bits 8:0 contexts in use (0 to 256)
+0x0002         ARRIVALS    RO      headers accepted, modulo 2^32; reset 0 by the core reset
+0x0003         DEPARTURES  RO      headers sent, modulo 2^32; reset 0 by the core reset
+0x0004         PASS_LIMIT  RO      headers that left after nine passes without a finish flag; reset 0 by the core reset
+0x0008-0x000F  STAGE0-7    RW      staging words; not reset, kept by both resets
+0x1000-0x11FF  PROGRAM     RW      address bits 8:3 program counter, bits 2:0 word ``w``
+0x2000-0x3FFF  TABLE       RW      address bits 12:11 way, bits 10:3 index, bits 2:0 field
+=============  ==========  ======  ==============================================================================
+
+A read of PROGRAM returns bits ``32w+31:32w`` of the program word.
+A write to any address of a program word replaces the whole word with STAGE7 to STAGE0 (STAGE0 in bits 31:0), and ``cfg_wdata`` is ignored.
+
+A read of TABLE returns field 0 to 3 as key bits ``32f+31:32f``, field 4 as the action data and field 5 as the valid bit in bit 0. Fields 6 and 7 read 0.
+A write to any address of a table entry replaces the whole entry: the key with STAGE3 to STAGE0, the action data with STAGE4, and the valid bit with ``cfg_wdata[0]``.
+
+Software therefore stages a program word in eight writes, or a key and its action data in five, and then commits it with one write.
+No memory is ever written in part.
+
+Order
+^^^^^
+
+A program or table access takes one issue slot, in place of a pass, and acts on its memory at the point where a pass would read it.
+A pass issued before the access sees the old word, valid bit and action data, and a pass issued after it sees the new ones.
+Accesses to CONTROL, STATUS, the counters and the staging registers take no slot.
+A register-port access is issued ahead of any waiting pass.
+
+Resets
+------
+
+Each reset asserts asynchronously and releases on the second rising edge of its own clock.
+Neither link accepts a transfer while the logic behind it is in reset: ``in_ready`` and ``out_valid`` are low from the moment ``rst_n`` falls, and ``cfg_ack`` is low from the moment ``cfg_rst_n`` falls.
+
+A core reset alone (``rst_n``):
+
+- drops every packet in the engine, in the ingress and in the egress queue, and clears CONTROL, the counters, the waiting lists, the contexts in use and every table valid bit;
+- keeps the program and table memory contents and the staging registers;
+- keeps the register port's handshake: an access already acknowledged is not served again, and a request not yet served when the reset comes is served after it ends, using the staging registers as they were.
+
+A register-port reset alone (``cfg_rst_n``):
+
+- drops the register port's side of the handshake;
+- lets an access that has already taken its slot complete, without an acknowledge;
+- leaves packet traffic untouched.
+
+After either reset ends, the first access or transfer may come in the first cycle.
