@@ -1,0 +1,110 @@
+Design review
+=============
+
+Before design work the plan was checked against the requirements by working concrete cases through it step by step: ordinary operation, limits and mode changes, and the budgets for area, timing and power.
+Every finding below comes with its failing case, and the plan in the specification has been fixed for each.
+Findings R1 to R8 come from that review.
+Findings L1 to L7 were found later by reading the plan and the wrappers, and only L6 has been seen in a simulation (of the reset synchronizer alone).
+
+Testbench runs are named as in ``tb/``, and layout items by the flow stage or sign-off check that shows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With ``out_ready`` high and back-to-back one-pass packets, a credit taken by the pick before edge 1 returns only after the transfer at edge 9.
+       Credits sized to the 7 or 8 passes between issue and egress give 8 passes in 9 or 10 cycles (89% or 80%, against 99.5%), and less with each wire stage.
+     - serious
+     - Credits and egress places cover the whole 10-cycle loop, plus one for every wire stage and every register on the credit return.
+     - ``workload`` (``pass_rate_pct``), with back-to-back one-pass packets and with a mix of up to five passes
+   * - R2
+     - A read is served and ``cfg_ack`` is high while ``cfg_req`` is still high, and a core reset clears the core's acknowledge level.
+       After the reset the core sees the request again and serves it a second time, so ``cfg_ack`` falls and rises again while the master may have moved on to its next request.
+     - serious
+     - The core side of the handshake (acknowledge level, served flag, read data) is reset only by the register-port reset, synchronized into ``clk``.
+     - ``core_reset``, with resets before and after the acknowledge of a request, checking one acknowledge per request and no repeated write
+   * - R3
+     - ``rst_n`` falls between edges while ``in_ready`` and ``in_valid`` are high.
+       ``in_ready`` comes from a synchronously reset flip-flop, so the parser counts a transfer at the next edge, and the ingress drops the header.
+       With the clock stopped during the reset, ``in_ready`` stays high throughout.
+     - serious
+     - ``in_ready`` and ``out_valid`` are ANDed at the port with the core reset synchronizer's gate, which asserts asynchronously, and ``cfg_ack`` with the register-port one.
+     - ``core_reset`` and ``cfg_reset``, asserting each reset between edges during traffic and checking that no transfer completes while its domain is in reset
+   * - R4
+     - The ``fakeram7_64x256`` has no write mask, so a 32-bit write of a program word would overwrite the other 224 bits, and a pass issued between partial writes would mix old and new fields.
+     - serious
+     - Program words are staged in eight 32-bit writes and committed whole in one slot, as table entries are.
+     - ``collide``, rewriting a program word while packets use that program counter, checking that each pass sees wholly the old or wholly the new word
+   * - R5
+     - Every SRAM clock pin lies at the far end of the pin edge from read data (83.6 um up on a 256x128) and loads 25 fF.
+       Joined to tree nets in the band after the tree is built, the pins reach 90 to 150 ps of slew at typical against the 60 ps limit, and the frozen tree forbids a repair in the ECO.
+     - serious
+     - The SRAM clock pins are sinks of the register tree, each fed by a leaf buffer in its macro's channel within about 20 um of the pin.
+     - clock tree stage report of SRAM clock-pin slew and latency, and sign-off's clocks check
+   * - R6
+     - A stage clock-gated by its own valid bit does not load on the edge at which a pass arrives after a bubble, so the next stage works on the previous header.
+     - minor
+     - Each stage's clock gate takes the valid bit of the pass that enters it.
+     - ``latency`` and the scoreboard of every run
+   * - R7
+     - ``out_ready`` must stop the output register in the same cycle, and with a minimum input delay of 0 the input flip-flops need hold buffers at FF, so the port registers cannot be free of logic.
+     - minor
+     - ``out_ready`` drives the output register's clock-gate enable (in the form that L1 gives), hold buffers may stand between input pins and flip-flops, and all these registers count as port registers for the skew rule.
+     - placement and routed timing of the port paths at SS and FF, in the base and the ECO revision, and sign-off's slack and clocks checks
+   * - R8
+     - M6 and M8 are both horizontal in ASAP7, so M6 stripes and M8 straps never cross and the grid cannot be joined.
+     - minor
+     - M7 straps join them, with vias at a cut pitch that the DRC deck accepts.
+     - sign-off's grid, ir and drc checks
+   * - L1
+     - The deparser waits for ``out_valid`` before it raises ``out_ready``.
+       ``out_ready`` alone drives the output register's clock-gate enable, so an empty output register never loads, ``out_valid`` never rises, and the engine hangs.
+     - serious
+     - The enable is ``out_ready`` OR NOT ``out_valid``.
+     - ``backpressure``, with a sink that waits for ``out_valid``
+   * - L2
+     - Writing one ready-list link would destroy the neighbouring context's link if the 128x64 register file could only be written whole.
+     - none
+     - The case does not hold for this macro.
+       The ``fakeregfile_128x64`` has a 64-bit write mask (``wmask_in``), so each context's 32-bit half word is written alone.
+     - ``lists``
+   * - L3
+     - A core reset comes during an egress stall.
+       The output register's clock gate is closed by ``out_ready`` low, so its synchronous reset never acts, and an old packet is still valid at the east port after the reset.
+     - serious
+     - The gate also opens during the core reset, and ``out_valid`` is gated at the port by the reset.
+     - ``core_reset``, with ``out_ready`` low from before the reset until after it
+   * - L4
+     - The asynchronous assertion of a reset reaches synchronously reset logic part-way through a cycle, so an SRAM enable or write enable can change at any time and corrupt program or table contents that must survive the reset.
+     - serious
+     - The logic reset is resynchronized on both edges, and the asynchronously asserted signal only gates the ports.
+     - ``core_reset``, reading program and table contents back after resets in mid-traffic, and sign-off's crossings check on the reset structure.
+       RTL simulation cannot show the glitch itself.
+   * - L5
+     - A commit is pending when a core reset comes, and is served after it ends.
+       If the staging registers were reset, it would write cleared data into the program or table word.
+     - serious
+     - The staging registers are not reset, so a core reset leaves them unchanged.
+     - ``core_reset``, with resets between staging writes and while a commit is pending
+   * - L6
+     - A reset pulse with no rising clock edge inside it, or one given while the clock is stopped, releases the port gate on the second edge, but the logic reset first acts on the third.
+       For one cycle the port shows the flip-flops' old state: ``in_ready`` or ``out_valid`` from before the reset, or a spurious ``cfg_ack``.
+       A simulation of ``rde_reset_sync`` alone showed the old port value for one cycle after such a pulse.
+     - serious
+     - The port gate rises only after the logic reset has acted on at least one edge.
+       Open in ``rde_reset_sync``.
+     - ``core_reset`` and ``cfg_reset``, with a reset pulse shorter than one clock period during traffic
+   * - L7
+     - A core reset drops a program or table token between its slot and its memory.
+       If the sequencer counted the request as served at the slot, the write would be acknowledged but never done.
+     - serious
+     - A request counts as served only when its token has reached its memory, and a dropped token is issued again after the reset.
+     - ``core_reset``, with a reset between the slot and the memory stage of a commit
+
+The review also worked through and found sound the timestamp wrap, the nine-pass limit with eight lists, admission against 256 contexts, bank steering of parks against resumes, context re-grant, the widths of the link entry and the state fields, the macro area (21,500 um2), the core outline (300 x 187 um at 52%), the SRAM power total (40.4 mW), the 8-cycle latency against 11, the one-cycle loops (estimated at 0.45 to 0.8 ns), and the reach of the ECO (no output flip-flop moves, and about 1,100 cells are estimated against 2,000 allowed).

@@ -1,0 +1,458 @@
+Tvertsa-RDE specification
+=========================
+
+Tvertsa-RDE is the packet re-dispatch engine of one match pipeline in a 400G SmartNIC.
+The NIC has four match pipelines, each with one engine, and this flat block is one instance.
+Headers arrive from the parser on the west edge, run through one or more match passes, and leave to the deparser on the east edge.
+A register port on the south edge loads programs and table entries.
+The block is built in the ASAP7 kit with a core clock of 850 MHz, about 50,000 standard cells and 20 SRAM macros.
+
+What is seen at the ports and in the registers, with the bit-exact formats of the program word, the key, the hash and the register map, is given in the Interface chapter (``doc/interface.rst``).
+This chapter gives the design behind it.
+Figures that rest on the plan's cell estimate or on a typical-only SRAM view are marked as estimates.
+
+Units
+-----
+
+Every unit is one module in one file under ``rtl/``.
+The two one-cycle loops, the oldest-head pick and the allocator, are units of their own so that they can be timed and tested alone.
+
+=====================  ==============================================================================
+Module                 Contents
+=====================  ==============================================================================
+``rde``                top level and port gates
+``rde_ingress``        west port register, two-entry skid buffer, timestamp counter
+``rde_age_pick``       nine-way wrap-aware timestamp compare and one-hot select
+``rde_dispatch``       candidates, admission control, egress credits, issue register, register-port slot
+``rde_ready_lists``    eight linked lists, head and second registers, link register file access
+``rde_context_alloc``  256-bit free vector, find-first grant, retire, occupancy count
+``rde_context_store``  two banks of context SRAMs and bank steering
+``rde_program``        program SRAM and field decode
+``rde_key_extract``    ``KEY_BYTES`` byte selects
+``rde_hash``           four way hashes
+``rde_match``          key and action SRAMs of the four ways, valid bits, compare, way select
+``rde_action_merge``   action byte writes, next program counter, pass count, finish decision
+``rde_egress``         egress queue, credit return, east port register
+``rde_cfg_port``       register-port handshake, crossings, core-side access sequencer, registers
+``rde_pkg``            sizes, field positions and register addresses
+wrappers               ``rde_sram_256x128``, ``rde_sram_256x64``, ``rde_sram_256x32``, ``rde_sram_64x256``,
+                       ``rde_regfile_128x64``, ``rde_clock_gate``, ``rde_sync``, ``rde_reset_sync``
+=====================  ==============================================================================
+
+Function
+--------
+
+Candidates and the pick
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each cycle the dispatcher issues at most one pass.
+The candidates are the next arrival from the ingress and the heads of eight ready lists.
+Ready list ``i`` holds the parked packets that have completed ``i + 1`` passes.
+The winner is the oldest candidate by arrival timestamp that may issue, and it is held in the issue register.
+A register-port access that needs a slot is issued ahead of every candidate.
+
+The timestamp is a 16-bit count of accepted headers, stamped by the ingress.
+Timestamp ``a`` is older than ``b`` when ``(a - b) mod 2^16`` is at least ``2^15``.
+This compare gives the true order as long as every two live packets are fewer than ``2^15`` (32,768) arrivals apart.
+The design keeps them within a few hundred arrivals, for the following reasons:
+
+- Arrivals issue in order, each list is first in first out, and a list is filled only from the list below it (or, for list 0, from arrivals).
+  Every list is therefore in timestamp order, and its head is its oldest packet.
+- The pick is oldest-first, so no packet younger than a waiting packet P issues while P waits in a list.
+  Younger packets can leave ahead of P only if they issue while one of P's passes is in the pipeline.
+  That allows at most 9 passes of 8 cycles, or 72 packets.
+- Younger packets that are still live fit in the 256 contexts, the 9 pipeline stages, the egress (10 places, see below) and the 3 ingress places, which is at most 278.
+
+A live packet is thus never more than about 350 arrivals older than the youngest, a hundredth of the range.
+Because the timestamp counts arrivals and not cycles, backpressure and long stalls cannot age a packet past the wrap.
+
+Passes
+^^^^^^
+
+A pass reads the program word at the packet's program counter from the 64x256 program SRAM.
+The first program counter of a packet is ``in_meta[5:0]``.
+``KEY_BYTES`` header bytes, chosen by the word's byte selects, form the key, which is zero-extended to 128 bits.
+``KEY_BYTES`` is set in ``rtl/rde_pkg.sv`` (16 is planned, and 12 to 16 is accepted if the first synthesis calls for fewer) and does not change the throughput.
+Each of the four table ways hashes the key with its byte of the 32-bit seed to an 8-bit index.
+A way hits when its entry at that index is valid and its stored 128-bit key equals the lookup key, and the lowest-numbered hitting way wins.
+On a hit, up to four action bytes from the winning entry's 32-bit action data are written into the header at the offsets that the program word gives.
+The pass count then rises by one, and the hit or miss fields of the program word give the next program counter and the finish flag.
+
+Each way is a 256x128 SRAM of keys and a 256x32 SRAM of action data.
+The 1,024 valid bits are flip-flops and are cleared by the core reset, so that a reset leaves no stale entry valid while the SRAM contents stay in place.
+
+Finish and the pass limit
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A pass whose finish flag is set sends the packet to the egress.
+A packet that has completed its ninth pass has no ready list to join, so it leaves whatever its program says, and ``PASS_LIMIT`` counts it if its finish flag was clear.
+Eight lists thus cover every packet that may run again, and no packet can stay in the engine for more than nine passes.
+
+Parking
+^^^^^^^
+
+A packet that does not leave parks in a context.
+A context holds 576 bits: the 512-bit header, the 32-bit metadata and the 32-bit state.
+
+=========  ====  =====================================
+Bits       Size  State field
+=========  ====  =====================================
+5:0        6     program counter
+9:6        4     pass count
+25:10      16    timestamp
+31:26      6     reserved
+=========  ====  =====================================
+
+The allocator keeps a 256-bit free vector.
+In one cycle it grants the lowest free context (find-first) and retires the context of a resume.
+A resumed context is retired once its bank read has been launched, so that it can be granted again to the park of the same or a later pass.
+
+Contexts are stored in two banks of 256 entries.
+Each bank is built from four ``fakeram_256x128`` (header) and one ``fakeram_256x64`` (metadata and state), all single-ported.
+A context ID is 8 bits and names an entry in both banks.
+Every cycle can carry one resume read and one park write, at different pipeline stages.
+A park therefore writes the bank that the resume of the same cycle does not read, and with no resume it writes bank 0.
+The chosen bank bit travels with the context's list entry, and the resume reads that bank.
+Half of the 512 bank entries are therefore unused at any time, which is the cost of single-ported macros.
+
+The eight ready lists are linked through the ``fakeregfile_128x64``, which has one read and one write port.
+Each context owns one 32-bit half word (word ``ID[7:1]``, half ``ID[0]``), which holds the link to the next context in its list.
+
+=========  ====  =========================================
+Bits       Size  Link field
+=========  ====  =========================================
+7:0        8     ID of the next context
+8          1     bank bit of the next context
+14:9       6     program counter of the next context
+30:15      16    timestamp of the next context
+31         1     unused
+=========  ====  =========================================
+
+The register file has a 64-bit write mask (``wmask_in``), so a link is written into its own half word without a read of the other half.
+Each list keeps its head, its second entry and its length in flip-flops.
+The pick reads the head timestamps from these registers and never waits for the register file.
+A pop moves the second entry to the head and reads the link of the new second entry, so a list can be popped in every cycle.
+A push into a list that holds fewer than two entries goes to the registers, and a push into a longer list writes the link of its tail.
+When a pop and a push meet on a list of two entries, the pushed context becomes the second entry directly.
+A pop thus never reads a link that a push writes in the same cycle, which the register file would return as the old word.
+
+The push of a parked context happens no earlier than its bank write, so that a resume never reads a context before it is written.
+
+Admission control
+^^^^^^^^^^^^^^^^^
+
+A new arrival may issue only while the contexts in use plus the passes in flight are fewer than 256.
+Every pass in flight may need a context when it parks, and this rule reserves one for each.
+A resume may always issue, because it frees its own context before it can need one.
+The engine therefore never parks without a free context, and the pipeline needs no stall between the pick and the park write.
+While an arrival is held back by this rule, the oldest list head issues in its place.
+
+Egress queue and credits
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A finished packet enters the egress queue, whose head is the east port register.
+The pipeline has no stall after the pick, so every pass that may finish must have a place at the egress before it issues.
+The dispatcher keeps one credit per egress place, a pass issues only with a credit, and a pass that parks returns its credit at once.
+A credit is returned when its packet is transferred at the east pins.
+
+The credit loop is counted on the pipeline table below, with ``out_ready`` held high:
+
+- the pick takes a credit in the cycle that ends at edge 1;
+- the finished pass enters the output register at edge 8, and ``out_valid`` shows it;
+- the transfer happens at edge 9;
+- the credit crosses the band back to the dispatcher in a return register at edge 10;
+- the first pick that can use that credit ends at edge 11.
+
+The loop is thus 10 cycles long, or 9 without the return register.
+One pass per cycle needs a credit for every cycle of the loop, so the egress must hold at least 10 packets, the output register included.
+Every wire stage added on the path from the pick to the egress, and every register added on the credit return, lengthens the loop and needs one more place.
+``EGRESS_DEPTH`` in ``rtl/rde_pkg.sv`` counts these places and must be at least this figure.
+It is set to 10.
+With 10 places and one-pass packets, an egress one place short would deliver 9 passes in 10 cycles (90%).
+
+Output register enable
+^^^^^^^^^^^^^^^^^^^^^^
+
+The east port register is clock-gated, through ``rde_clock_gate``, with the enable ``out_ready`` OR NOT ``out_valid``, OR the core reset.
+It holds its packet while the deparser stalls, and loads whenever it is empty, so a deparser may wait for ``out_valid`` before it raises ``out_ready``.
+The reset term opens the gate during a core reset, so that the synchronous reset of the valid bit takes effect even while ``out_ready`` is low.
+``out_ready`` reaches the clock-gate enable with no register between, and the 470 ps input budget covers that path.
+
+Throughput
+^^^^^^^^^^
+
+The engine issues one pass per cycle, new and parked combined.
+A minimum-size Ethernet packet occupies 84 bytes (672 bits) on the line, so 400 Gb/s carries 595 million packets per second, and each of the four engines takes 149 million.
+At 850 MHz an engine runs 170 million packets per second at five passes each, 14% above that rate.
+At six passes it would run 142 million and fall short.
+Four engines therefore carry 400 Gb/s of minimum-size packets at up to five passes.
+
+A register-port access to a program or table word takes one issue slot.
+Each access needs at least four ``cfg_clk`` cycles (40 ns, or 34 core cycles), because both edges of the acknowledge cross a two-flop synchronizer.
+Software writing without a pause therefore takes at most one slot in 34, about 3%, and 165 million packets per second remain at five passes.
+
+Register port
+^^^^^^^^^^^^^
+
+The register port uses a four-phase handshake on ``cfg_req`` and ``cfg_ack``, as given in the Interface chapter.
+The request level reaches the core through ``rde_sync``.
+Address, write data and the write flag are held stable by the master while the request is high, and the core samples them only after it sees the synchronized level.
+The core side holds its read data stable while its acknowledge level is high, and the ``cfg_clk`` side samples it only after the acknowledge has crossed through ``rde_sync``.
+No multi-bit value crosses while it can change.
+
+The core-side sequencer serves each request once.
+CONTROL, STATUS, the counters and the eight staging registers are served directly, with no issue slot.
+A program or table access takes the next issue slot, and its token travels down the pipeline with the passes.
+It reads or writes its memory at the stage where a pass would read it, which is edge 2 for the program SRAM and edge 5 for the key SRAMs, action SRAMs and valid bits of a table entry.
+A pass issued before the token sees the old contents, and a pass issued after it sees the new ones.
+
+A program word (256 bits) and a table entry (128-bit key, 32-bit action data and a valid bit) are never written in part.
+Software writes the staging registers first, and a write to the word's address then commits the whole word from them in one slot.
+The program SRAM has no write mask, so this is the only way a pass can be kept from seeing a mixture of old and new fields.
+The staging registers cannot change while a commit is pending, because the master holds one request at a time.
+They are not reset by either reset, so that a commit served after a core reset writes the data that software staged.
+
+The acknowledge level, a served flag and the read data of the core side are reset by the register-port reset, synchronized into ``clk``, and not by the core reset.
+A core reset therefore never takes back an acknowledge or serves an acknowledged request a second time.
+An access whose token was dropped by a core reset before it reached its memory is not yet served, and it is issued again after the reset ends.
+
+Pipeline
+--------
+
+Latency is counted in core cycles from the edge that accepts a header at the west pins to the edge after which ``out_valid`` shows it at the east pins, for a one-pass packet into an idle engine.
+
+====  ==============  ======================================================================================
+Edge  Stage           Work
+====  ==============  ======================================================================================
+0     ingress         west port register captures the header and stamps it
+1     pick            oldest-head pick, admission and credit, winner held in the issue register
+2     read            program SRAM and, for a resume, the context bank take their addresses
+3     assemble        header from the arrival or the context bank, program fields registered
+4     key             key bytes selected
+5     hash            four way indexes to the table SRAMs
+6     match           keys compared, hit way and action data selected
+7     merge           action bytes written into the header, next program counter, pass count and finish
+8     egress or park  output register (finished) or park register beside the context banks (parked)
+9     park write      context bank write and list push
+====  ==============  ======================================================================================
+
+The latency is 8 cycles against the bound of 11.
+The 3 spare cycles are held for wire stages that placement may call for on the 544-bit header path, which crosses the block from west to east and loops back from the merge to the context banks.
+Each wire stage adds one cycle of latency and one place to the egress.
+
+Every stage carries a valid bit.
+Each stage's header register is clock-gated by the valid bit of the pass that enters it, which is the valid bit of the stage before.
+The register thus loads on the edge at which a pass arrives, also after a bubble.
+
+Two loops must each close in one cycle, because one park and one resume can issue in every cycle:
+
+- the oldest-head pick, a nine-way wrap-aware compare of 16-bit timestamps with a one-hot select, whose result pops a list head that the next pick reads;
+- the allocator's grant and retire, a find-first over the 256-bit free vector with its update, which the next grant reads.
+
+Neither can be pipelined without losing the one-pass-per-cycle rate.
+Before synthesis each was estimated at 0.45 to 0.8 ns of the 1.176 ns period.
+
+Memories
+--------
+
+================================  =======================  =====  ==============  ==========
+Role                              Macro                    Count  Size (um)       Area (um2)
+================================  =======================  =====  ==============  ==========
+program                           ``fakeram7_64x256``      1      33.25 x 46.80   1,556
+table keys                        ``fakeram_256x128``      4      16.72 x 84.00   5,618
+table action data                 ``fakeram7_256x32``      4      8.36 x 42.00    1,404
+context header                    ``fakeram_256x128``      8      16.72 x 84.00   11,236
+context metadata and state        ``fakeram_256x64``       2      16.72 x 42.00   1,404
+ready-list links                  ``fakeregfile_128x64``   1      8.36 x 33.60    281
+total                                                      20                     21,500
+================================  =======================  =====  ==============  ==========
+
+Every macro has only a typical Liberty view (0.7 V, 25 C).
+At the slow and fast corners its delays therefore carry a 10% derate, twice that of the cells, and every timing figure that rests on a macro is an estimate.
+All signal pins of a macro lie on M4 along one vertical edge, with read data at the lower end and the clock pin at the upper end (83.6 um up on a 256x128).
+
+The simulation models of the five macros and of the clock-gate cell in ``models/`` are the project's own.
+The kit ships only an empty stub for the ``fakeram7_64x256`` and a register file model with other ports.
+In these models a read of the word being written returns the old word, and an SRAM's read data is unknown after a cycle without its enable, so a unit that needs read data for longer registers it.
+
+Clocks and resets
+-----------------
+
+=============  ==========  ============  ====================================================
+Clock          Frequency   Period        Use
+=============  ==========  ============  ====================================================
+``clk``        850 MHz     1.176 ns      core, both packet links
+``cfg_clk``    100 MHz     10 ns         register port, asynchronous to ``clk``
+both (shift)   100 MHz     10 ns         scan shift
+=============  ==========  ============  ====================================================
+
+The core clock tree is rooted at the ``clk`` pin on the south edge.
+The SRAM clock pins are sinks of the register tree.
+Each is fed by its own leaf buffer, placed in the macro's channel within about 20 um of the pin, so that its slew stays under the kit's 60 ps limit and the macros are balanced with the flip-flops.
+Registers on port paths (west, east and south) must be clocked within 30 ps of the mean clock arrival, and the tree balances them for it.
+``cfg_clk`` has its own small tree in the south.
+
+Every reset asserts asynchronously and is released through ``rde_reset_sync``.
+Its first two flip-flops take the reset asynchronously and give the port gate, which falls at once and rises on the second clock edge after the release.
+Two more flip-flops resynchronize the gate on both edges into the logic reset, which every other flip-flop uses synchronously.
+The logic reset asserts on the second edge after the fall and releases on the second edge after the gate.
+The asynchronous signal thus reaches only the port gates, and never an SRAM enable or a register's data part-way through a cycle.
+The gate must never rise before the logic reset has acted on at least one edge.
+A reset pulse with no rising clock edge inside it, or one given while the clock is stopped, would otherwise show the port flip-flops' old state for one cycle.
+The kit has no scan flip-flop with an asynchronous reset, which is a second reason for synchronous resets.
+
+==========================  ===========  ==============================================
+Synchronizer input          Clock        Reset used by
+==========================  ===========  ==============================================
+``rst_n``                   ``clk``      core logic, ``in_ready`` and ``out_valid`` gates
+``cfg_rst_n``               ``cfg_clk``  register-port logic, ``cfg_ack`` gate
+``cfg_rst_n``               ``clk``      core side of the handshake
+==========================  ===========  ==============================================
+
+A core reset alone drops every packet in the ingress, the pipeline and the egress, and clears CONTROL, the counters, the lists, the allocator and the table valid bits.
+It keeps the program and table SRAM contents, the staging registers and the core side of the handshake.
+A register-port reset alone drops the ``cfg_clk`` side of the handshake and resets the core side through its own synchronizer.
+An access that has already taken its slot completes without an acknowledge, and packet traffic goes on.
+Neither link accepts a transfer while the logic behind it is in reset.
+
+The crossings between ``clk`` and ``cfg_clk`` are the request and acknowledge levels, each through ``rde_sync``, and the held address, data and read data.
+Every crossing path, and the assertion path of each reset, is bounded by a maximum delay of 1.176 ns, and none has a hold check.
+
+Test
+----
+
+Scan flip-flops are swapped in after the floorplan and stitched by location after the first global placement, into 32 chains.
+Chains 0 to 30 hold the ``clk`` domain, balanced to within one flip-flop, and chain 31 holds the ``cfg_clk`` domain.
+With the planned 13,800 flip-flops (an estimate) a core chain is about 445 long, which shifts in 4.5 us at 100 MHz.
+No chain ends on a synchronizer's first stage, and the reset synchronizers are the only unscanned flip-flops.
+The kit's scan flip-flop has only an inverted output, so the chains invert, and a shift test must expect it.
+
+``scan_en``, ``scan_in`` and ``scan_out`` are declared in the RTL, so the RTL, the LEF and the pin order agree from the first synthesis.
+In the RTL, ``scan_en`` reaches only the test enables of the ``rde_clock_gate`` wrappers, which hold every gated clock running during shift.
+Stitching connects ``scan_en`` to the scan flip-flops and the chain ends to ``scan_out``, and ``scan_en`` gets its own buffer tree.
+In shift mode both clocks run at 100 MHz, ``scan_en`` is held high by case analysis, and the scan ports have 3.0 ns budgets.
+In operation ``scan_en`` is held low.
+
+Floorplan and power grid
+------------------------
+
+Outline
+^^^^^^^
+
+The core is a rectangle 1.6 times as wide (west to east) as it is high, at 52% starting utilization.
+The plan's cell estimate is 7,700 um2 (about 13,800 scan flip-flops and 27,000 logic cells).
+With the 21,500 um2 of macros, 52% gives a core of about 56,000 um2, or 300 x 187 um.
+These are estimates, and the floorplan script computes the outline from the synthesized netlist's own areas.
+
+The width agrees with the north macro row.
+Twelve 256x128 macros (200.6 um) and seven 7 um pin channels take about 250 um, which is the core width less a 25 um strip at each edge.
+
+Macro placement
+^^^^^^^^^^^^^^^
+
+- A north row holds the twelve 256x128 macros, the context header macros in the west and centre and the table key macros in the east.
+  They stand in back-to-back pairs whose pin edges face channels of about 7 um, with read data at the lower end, nearest the core.
+- A south row holds the short macros, mirrored so that read data is at the upper end.
+  From west to east these are the link register file, the two context metadata macros, the program SRAM and the four action-data macros under the key macros.
+  The south pins sit in the gaps of this row.
+- The central band, about 55 um high (187 um less 84 um and 46.8 um of macros), carries the header pipeline from west to east.
+  The dispatcher and allocator lie in the west, key extraction and hashing in the centre, and compare, merge and egress in the east.
+  The park path runs back west along the band to the context macros.
+- A strip of about 25 um along the west and east edges stays free of macros for the port registers, the ingress skid and the egress queue.
+
+Pins
+^^^^
+
+=================================  ======  ============  ========================  ========================
+Pins                               Edge    Layers        Base span                 ECO span
+=================================  ======  ============  ========================  ========================
+``in_*`` (546)                     west    M4, M6        25% to 75%                unchanged
+``out_*`` (546)                    east    M4, M6        45% to 95%                5% to 55%
+``cfg_*``, ``scan_*``, clocks,     south   M5, M7        gaps of the south row     unchanged
+resets (152)
+=================================  ======  ============  ========================  ========================
+
+Spans on the west and east edges are measured from the south corner.
+The ECO moves the east link south by 40% of the edge.
+The output registers stand in a column along the east edge that covers both spans, so that the ECO re-routes and buffers these nets without moving a flip-flop.
+Signal routing uses M1 to M7.
+
+Power grid
+^^^^^^^^^^
+
+======  ==========  ====================================================
+Layer   Direction   Use
+======  ==========  ====================================================
+M1, M2  horizontal  standard-cell rails
+M5      vertical    stripes over core and macros, joins the macros' M4 supply stripes
+M6      horizontal  stripes over core and macros
+M7      vertical    straps joining M6 to M8
+M8      horizontal  straps, block supply pins
+M9      vertical    straps, block supply pins
+======  ==========  ====================================================
+
+M6 and M8 are both horizontal, so the M7 straps are needed to join them.
+The vias between M6 and M7 use a cut pitch that the kit's DRC deck accepts.
+
+The static drop limit is 3% of the supply on each rail, taken at the typical corner (0.7 V), or 21 mV.
+The SRAMs are assumed at full rate: 2.5 mW per 256x128, 1.8 mW per 256x64 and 64x256, and 1.0 mW per 256x32 and 128x64, or 40.4 mW in all.
+At 0.7 V that is 57.7 mA, so the grid's effective resistance from the supply pins to the macros must stay well under 0.36 ohm.
+The standard cells' current adds to it, and is known once the workload run gives their power.
+
+Cells
+^^^^^
+
+At most 32% of the standard cells may be SLVT.
+The plan counts about 50,000 standard cells, and the ceiling for the size check is 100,000.
+
+Timing budgets
+--------------
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and hold, and at FF for hold.
+The uncertainty is 35 ps for setup and 8 ps for hold.
+On-chip variation is a 5% derate, early and late, on cells and nets, and 10% on the macros.
+Port delays count from the mean clock arrival at the registers, and the minimum delays are 0.
+
+==================================  ==============  ===============  ======================================
+Path                                Budget outside  Period           Left inside (less setup uncertainty)
+==================================  ==============  ===============  ======================================
+west inputs, ``out_ready``          470 ps          1.176 ns         671 ps
+``in_ready``, east outputs          470 ps          1.176 ns         671 ps
+west inputs, ECO revision           610 ps          1.176 ns         531 ps
+east outputs, ECO revision          590 ps          1.176 ns         551 ps
+register port                       3.5 ns          10 ns            6.465 ns
+scan ports in shift                 3.0 ns          10 ns            6.965 ns
+clock crossings, reset assertion    max delay       1.176 ns         no hold check
+==================================  ==============  ===============  ======================================
+
+The west and east port registers sit at their edges, so that the ECO budgets close on the base placement.
+Only hold buffers may stand between an input pin and its flip-flop, and these registers count as port registers for the 30 ps skew rule.
+
+ECO revision
+------------
+
+After base sign-off the chip floorplan moves the deparser.
+The east link moves south by 40% of the east edge, from 45% to 95% of the edge to 5% to 55%, the west input delay rises to 610 ps, and the east output delay rises to 590 ps.
+The base ships first, and both revisions are delivered.
+
+The ECO is a script on the base routed database, and the netlist stays equivalent to the frozen RTL.
+It moves the pins, re-routes and buffers the east nets, and repairs timing.
+The clock tree is frozen, so no clock buffer, inverter or gate is added, removed, resized or moved, and every flip-flop keeps its leaf buffer.
+At most 4% of the standard cells may be added, resized or moved (about 2,000 at the planned size, an estimate), and the ECO reports its count.
+
+Targets
+-------
+
+The testbench checks every run against the reference model (``tb/rde_model.sv``), which works pass by pass from the Interface chapter.
+
+==============================  ===============================  =============================================
+Target                          Limit                            Measured by
+==============================  ===============================  =============================================
+core clock                      1.176 ns at SS, hold also at FF  sign-off timing, every mode and corner
+throughput                      pass rate at least 99.5%         workload run, ``FIGURE pass_rate_pct``
+one-pass latency                at most 11 cycles                latency run alone,
+                                                                 ``FIGURE single_pass_latency_cycles``
+static IR drop                  3% per rail                      sign-off power and drop checks
+SLVT share                      at most 32% of cells             project check on the final netlist
+ECO cell changes                at most 4% of standard cells     ECO script's count
+==============================  ===============================  =============================================
