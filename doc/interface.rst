@@ -8,31 +8,31 @@ It is the reference for the testbench and the reference model.
 Ports
 -----
 
-=================  ====  =====  ======  ==========  ==========================================
-Port               Dir   Width  Edge    Clock       Function
-=================  ====  =====  ======  ==========  ==========================================
-``clk``            in    1      south               core clock, 850 MHz
-``rst_n``          in    1      south               core reset, active low, asynchronous
-``cfg_clk``        in    1      south               register port clock, 100 MHz
-``cfg_rst_n``      in    1      south               register port reset, active low, asynchronous
-``in_valid``       in    1      west    ``clk``     arrival link valid
-``in_ready``       out   1      west    ``clk``     arrival link ready
-``in_header``      in    512    west    ``clk``     header vector
-``in_meta``        in    32     west    ``clk``     metadata
-``out_valid``      out   1      east    ``clk``     egress link valid
-``out_ready``      in    1      east    ``clk``     egress link ready
-``out_header``     out   512    east    ``clk``     header vector
-``out_meta``       out   32     east    ``clk``     metadata
-``cfg_req``        in    1      south   ``cfg_clk`` request level
-``cfg_write``      in    1      south   ``cfg_clk`` 1 for a write
-``cfg_addr``       in    16     south   ``cfg_clk`` word address
-``cfg_wdata``      in    32     south   ``cfg_clk`` write data
-``cfg_ack``        out   1      south   ``cfg_clk`` acknowledge level
-``cfg_rdata``      out   32     south   ``cfg_clk`` read data
-``scan_en``        in    1      south               scan shift enable, 0 in operation
-``scan_in``        in    32     south               scan chain inputs
-``scan_out``       out   32     south               scan chain outputs
-=================  ====  =====  ======  ==========  ==========================================
+=================  ====  =====  ======  ============  ==========================================
+Port               Dir   Width  Edge    Clock         Function
+=================  ====  =====  ======  ============  ==========================================
+``clk``            in    1      south                 core clock, 850 MHz
+``rst_n``          in    1      south                 core reset, active low, asynchronous
+``cfg_clk``        in    1      south                 register port clock, 100 MHz
+``cfg_rst_n``      in    1      south                 register port reset, active low, asynchronous
+``in_valid``       in    1      west    ``clk``       arrival link valid
+``in_ready``       out   1      west    ``clk``       arrival link ready
+``in_header``      in    512    west    ``clk``       header vector
+``in_meta``        in    32     west    ``clk``       metadata
+``out_valid``      out   1      east    ``clk``       egress link valid
+``out_ready``      in    1      east    ``clk``       egress link ready
+``out_header``     out   512    east    ``clk``       header vector
+``out_meta``       out   32     east    ``clk``       metadata
+``cfg_req``        in    1      south   ``cfg_clk``   request level
+``cfg_write``      in    1      south   ``cfg_clk``   1 for a write
+``cfg_addr``       in    16     south   ``cfg_clk``   word address
+``cfg_wdata``      in    32     south   ``cfg_clk``   write data
+``cfg_ack``        out   1      south   ``cfg_clk``   acknowledge level
+``cfg_rdata``      out   32     south   ``cfg_clk``   read data
+``scan_en``        in    1      south                 scan shift enable, 0 in operation
+``scan_in``        in    32     south                 scan chain inputs
+``scan_out``       out   32     south                 scan chain outputs
+=================  ====  =====  ======  ============  ==========================================
 
 Packet links
 ------------
@@ -56,6 +56,7 @@ Timestamp ``a`` is older than ``b`` when ``(a - b) mod 2^16`` is at least 2^15.
 
 Each cycle the engine issues at most one pass.
 It issues the oldest, by timestamp, of the next arrival and the packets that wait for another pass.
+The next arrival may issue only while the contexts in use plus the passes in flight are fewer than 256, and while it may not, the oldest waiting packet issues in its place.
 The first pass of a packet runs the program at ``in_meta[5:0]``.
 
 A pass runs as follows:
@@ -83,18 +84,18 @@ where ``rotl8(x, r)`` rotates the byte ``x`` left by ``r`` bits, so that ``rotl8
 Program word
 ^^^^^^^^^^^^
 
-============  ==========  ===================================================
-Bits          Field       Meaning
-============  ==========  ===================================================
-95:0          SELECT      key byte ``k`` selects header byte ``[6k+5:6k]``
-127:96        SEED        hash seed
-155:128       ACTION      action byte ``j`` at ``[128+7j+6:128+7j]``: bit 6 enable, bits 5:0 ``OFFSET[j]``
-161:156       HIT_PC      next program counter on a hit
-162           HIT_FINISH  leave after a hit
-168:163       MISS_PC     next program counter on a miss
-169           MISS_FINISH leave after a miss
-255:170                   reserved, write 0
-============  ==========  ===================================================
+============  ===========  ====================================================
+Bits          Field        Meaning
+============  ===========  ====================================================
+95:0          SELECT       key byte ``k`` selects header byte ``[6k+5:6k]``
+127:96        SEED         hash seed
+155:128       ACTION       action byte ``j`` at ``[128+7j+6:128+7j]``: bit 6 enable, bits 5:0 ``OFFSET[j]``
+161:156       HIT_PC       next program counter on a hit
+162           HIT_FINISH   leave after a hit
+168:163       MISS_PC      next program counter on a miss
+169           MISS_FINISH  leave after a miss
+255:170                    reserved, write 0
+============  ===========  ====================================================
 
 Throughput and latency
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -111,6 +112,8 @@ The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
 The master then lowers ``cfg_req``, and waits for ``cfg_ack`` to fall before the next request.
 Every request gets exactly one acknowledge.
 A write to a read-only or unmapped address is acknowledged and has no effect, and a read of an unmapped address returns 0.
+A write to CONTROL takes effect before its acknowledge.
+A read of STATUS or of a counter returns the value that it held in some cycle between the request and the acknowledge.
 
 Register map
 ^^^^^^^^^^^^
@@ -150,7 +153,7 @@ A register-port access is issued ahead of any waiting pass.
 Resets
 ------
 
-Each reset asserts asynchronously and releases on the second rising edge of its own clock.
+Each reset asserts asynchronously and releases on the second rising edge of its own clock, but never before the logic behind the port has been reset.
 Neither link accepts a transfer while the logic behind it is in reset: ``in_ready`` and ``out_valid`` are low from the moment ``rst_n`` falls, and ``cfg_ack`` is low from the moment ``cfg_rst_n`` falls.
 
 A core reset alone (``rst_n``):
@@ -158,6 +161,9 @@ A core reset alone (``rst_n``):
 - drops every packet in the engine, in the ingress and in the egress queue, and clears CONTROL, the counters, the waiting lists, the contexts in use and every table valid bit;
 - keeps the program and table memory contents and the staging registers;
 - keeps the register port's handshake: an access already acknowledged is not served again, and a request not yet served when the reset comes is served after it ends, using the staging registers as they were.
+  A program or table access whose slot was issued but that had not yet acted on its memory counts as not served.
+
+A table entry written before a core reset is therefore invalid after it, with its key and action data still readable, and a table write served after the reset sets the valid bit from its ``cfg_wdata[0]``.
 
 A register-port reset alone (``cfg_rst_n``):
 
