@@ -4,7 +4,8 @@ Design review
 Before design work the plan was checked against the requirements by working concrete cases through it step by step: ordinary operation, limits and mode changes, and the budgets for area, timing and power.
 Every finding below comes with its failing case, and the plan in the specification has been fixed for each.
 Findings R1 to R8 come from that review.
-Findings L1 to L7 were found later by reading the plan and the wrappers, and only L6 has been seen in a simulation (of the reset synchronizer alone).
+Findings L1 to L7 were found later by reading the plan and the wrappers.
+Of these only L6 has been seen in a simulation, of the reset synchronizer alone.
 
 Testbench runs are named as in ``tb/``, and layout items by the flow stage or sign-off check that shows them.
 
@@ -94,11 +95,10 @@ Testbench runs are named as in ``tb/``, and layout items by the flow stage or si
      - ``core_reset``, with resets between staging writes and while a commit is pending
    * - L6
      - A reset pulse with no rising clock edge inside it, or one given while the clock is stopped, releases the port gate on the second edge, but the logic reset first acts on the third.
-       For one cycle the port shows the flip-flops' old state: ``in_ready`` or ``out_valid`` from before the reset, or a spurious ``cfg_ack``.
+       For one cycle the port shows the flip-flops' old state, which is ``in_ready`` or ``out_valid`` from before the reset, or a spurious ``cfg_ack``.
        A simulation of ``rde_reset_sync`` alone showed the old port value for one cycle after such a pulse.
      - serious
-     - The port gate rises only after the logic reset has acted on at least one edge.
-       Open in ``rde_reset_sync``.
+     - ``in_ready``, ``out_valid`` and ``cfg_ack`` are also ANDed with NOT the logic reset, which asserts at the edge at which the gate opens after such a pulse.
      - ``core_reset`` and ``cfg_reset``, with a reset pulse shorter than one clock period during traffic
    * - L7
      - A core reset drops a program or table token between its slot and its memory.

@@ -42,8 +42,8 @@ Input          What the chip must provide
 
 The block was timed with 35 ps of setup and 8 ps of hold uncertainty on both clocks, which must cover the jitter of the chip's clocks.
 Both resets are synchronized inside the block, so the chip needs no reset synchronizer of its own.
-Each reset must stay low across at least one rising edge of its own clock.
-A shorter pulse, or one given while the clock is stopped, can open the port gates for one cycle before the logic is reset (finding L6 of the design review), and this holds until that finding is closed.
+A reset may be of any length and may be given while its clock is stopped, in which case the logic is reset in the first cycles after the clock starts.
+The ports stay closed from the fall of the reset until the logic behind them has been reset.
 
 After a core reset ``in_ready`` stays low until software sets ``CONTROL.ENABLE``.
 A core reset clears every table valid bit while it keeps the keys and action data, so software must stage and commit each table entry again before it is used.

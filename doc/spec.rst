@@ -297,8 +297,8 @@ Its first two flip-flops take the reset asynchronously and give the port gate, w
 Two more flip-flops resynchronize the gate on both edges into the logic reset, which every other flip-flop uses synchronously.
 The logic reset asserts on the second edge after the fall and releases on the second edge after the gate.
 The asynchronous signal thus reaches only the port gates, and never an SRAM enable or a register's data part-way through a cycle.
-The gate must never rise before the logic reset has acted on at least one edge.
-A reset pulse with no rising clock edge inside it, or one given while the clock is stopped, would otherwise show the port flip-flops' old state for one cycle.
+After a reset pulse with no rising clock edge inside it, or one given while the clock is stopped, the gate rises at the same edge at which the logic reset asserts, and the port flip-flops still hold their old state for one cycle.
+``in_ready``, ``out_valid`` and ``cfg_ack`` are therefore ANDed with both the gate and NOT the logic reset of their domain, which keeps each port low until its logic has been reset.
 The kit has no scan flip-flop with an asynchronous reset, which is a second reason for synchronous resets.
 
 ==========================  ===========  ==============================================
