@@ -1,0 +1,20 @@
+SYNTH = gatesyn
+EQUIV = eqcheck
+SIM = poppy
+PNR = laypnr
+OPENROAD = openroad
+
+LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_MASTERS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeregfile_128x64
+SLOW_LIBERTY = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
+  $(foreach macro,$(MACRO_MASTERS),$(LIBERTY_DIR)/$(macro).lib)
+export SLOW_LIBERTY
+
+# synthesis: OUT_DIR SDC SOURCES..
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# equivalence: NETLIST STAGES WORK_DIR plain|scan SOURCES..
+EQUIV_RUN = tools/equiv.sh
+
+# simulation: SOURCES.. PLUSARGS..
+SIM_RUN = $(SIM) sim --top $(BENCH_TOP) --seed 1
