@@ -1,0 +1,53 @@
+include tools/tools.mk
+-include flow/flow.mk
+
+SHELL = /bin/bash
+PYTHON = python3
+design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+
+RTL_FILES := $(call design,d["files"])
+BENCH_TOP := $(call design,[d["bench"]["top"]])
+BENCH_FILES := $(call design,d["bench"]["files"])
+MODEL_FILES := $(wildcard models/*.sv)
+CORE_PERIOD_NS := $(call design,[str(d["clocks"][0]["period_ns"])])
+
+SYN_DIR = build/syn
+SYN_NETLIST = $(SYN_DIR)/rde.v
+FUNC_SDC = sdc/rde_func.sdc
+PLACED_NETLIST ?= build/pnr/placed.v
+EARLY_INPUT ?= $(SYN_NETLIST)
+
+.PHONY: synth equiv equiv-placed early bench
+
+# synthesis
+synth: $(SYN_NETLIST)
+
+$(SYN_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	mkdir -p $(SYN_DIR)
+	rm -rf $(SYN_DIR)/stages
+	$(SYNTH_RUN) $(SYN_DIR) $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(SYN_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	cat $(SYN_DIR)/rde_vt.rpt
+
+# equivalence with the RTL
+equiv: $(SYN_NETLIST)
+	$(EQUIV_RUN) $(SYN_NETLIST) $(SYN_DIR)/stages $(SYN_DIR)/equiv plain $(RTL_FILES)
+
+equiv-placed: $(PLACED_NETLIST)
+	$(EQUIV_RUN) $(PLACED_NETLIST) $(SYN_DIR)/stages $(SYN_DIR)/equiv_placed scan $(RTL_FILES)
+
+# constraints before routing
+early: $(EARLY_INPUT)
+	signoff run signoff/rde.toml --early $(EARLY_INPUT) --out $(SYN_DIR)/early -j 4
+
+# testbench, one run for each plusargs entry
+bench:
+	mkdir -p $(SYN_DIR)/bench
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SYN_DIR)/bench/runs.txt
+	status=0; \
+	while read -r plusargs; do \
+	  log=$(SYN_DIR)/bench/$$(echo $$plusargs | tr -c 'a-zA-Z0-9=\n' '_').log; \
+	  $(SIM_RUN) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 || status=1; \
+	  if grep -q 'BENCH FAIL' $$log || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then status=1; fi; \
+	  echo "$$plusargs: $$(tail -n 1 $$log)"; \
+	done < $(SYN_DIR)/bench/runs.txt; \
+	exit $$status

@@ -1,0 +1,46 @@
+include = "signoff/rde.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/syn/rde.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/rde_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/rde_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+reason = "board resets, asserted asynchronously and released through rde_reset_sync"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
