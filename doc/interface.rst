@@ -153,7 +153,7 @@ A register-port access is issued ahead of any waiting pass.
 Resets
 ------
 
-Each reset asserts asynchronously and releases on the second rising edge of its own clock, but never before the logic behind the port has been reset.
+Each reset asserts asynchronously. It is released to the logic on the fourth rising edge of its own clock after the reset input rises, and the port gate opens on that edge, so a port never opens before the logic behind it has been reset, even after a reset pulse that spanned no clock edge.
 Neither link accepts a transfer while the logic behind it is in reset: ``in_ready`` and ``out_valid`` are low from the moment ``rst_n`` falls, and ``cfg_ack`` is low from the moment ``cfg_rst_n`` falls.
 
 A core reset alone (``rst_n``):

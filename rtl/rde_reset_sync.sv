@@ -6,24 +6,29 @@ module rde_reset_sync (
 );
 
   logic first_stage_n;
+  logic release_n;
   logic assert_meta;
 
-  // port gate: asserts at once, releases on the second edge
+  // asynchronous assertion, synchronous release
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
       first_stage_n <= 1'b0;
-      gate_n <= 1'b0;
+      release_n <= 1'b0;
     end else begin
       first_stage_n <= 1'b1;
-      gate_n <= first_stage_n;
+      release_n <= first_stage_n;
     end
   end
 
   // logic reset: both edges resynchronized, so that no register sees
   // the asynchronous assertion part-way through a cycle
   always_ff @(posedge clk) begin
-    assert_meta <= !gate_n;
+    assert_meta <= !release_n;
     reset <= assert_meta;
   end
+
+  // the port gate opens only once the logic has seen its reset, even
+  // after a reset pulse that spanned no clock edge
+  assign gate_n = release_n & !reset;
 
 endmodule
