@@ -69,7 +69,7 @@ module rde_context_alloc (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) grant_request |-> |group_free);
-  assert property (@(posedge clk) disable iff (reset) retire_valid |-> !free[retire_context[7:4]][retire_context[3:0]]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) grant_request |-> |group_free);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) retire_valid |-> !free[retire_context[7:4]][retire_context[3:0]]);
 
 endmodule

@@ -257,7 +257,7 @@ module rde_context_store
   assign push_pc = park_state[STATE_PC_LSB +: 6];
   assign push_stamp = park_state[STATE_STAMP_LSB +: 16];
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     park_valid |-> (park_state[STATE_COUNT_LSB +: 4] >= 4'd1) && (park_state[STATE_COUNT_LSB +: 4] < 4'(MAX_PASSES)));
 
 endmodule

@@ -141,7 +141,9 @@ module rde_dispatch
     issue_meta <= arrival_meta;
   end
 
-  assign access_grant = issue_access;
+  // the grant goes out with the pick, so that the register port counts the
+  // token in flight even when its own reset arrives at the issue edge
+  assign access_grant = token_go;
 
   // occupancy, credits and the register-port slot
   always_ff @(posedge clk) begin
@@ -159,9 +161,9 @@ module rde_dispatch
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) $onehot0(winner));
-  assert property (@(posedge clk) disable iff (reset) (|candidate_valid) |-> (|winner));
-  assert property (@(posedge clk) disable iff (reset) packets <= 9'(CONTEXTS));
-  assert property (@(posedge clk) disable iff (reset) credits <= CREDIT_BITS'(EGRESS_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(winner));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (|candidate_valid) |-> (|winner));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) packets <= 9'(CONTEXTS));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) credits <= CREDIT_BITS'(EGRESS_DEPTH));
 
 endmodule

@@ -168,8 +168,8 @@ module rde_ready_lists
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) $onehot0(pop));
-  assert property (@(posedge clk) disable iff (reset) (pop & ~head_valid) == '0);
-  assert property (@(posedge clk) disable iff (reset) push_valid |-> length[push_list] < 9'(CONTEXTS));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(pop));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (pop & ~head_valid) == '0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) push_valid |-> length[push_list] < 9'(CONTEXTS));
 
 endmodule
