@@ -5,7 +5,7 @@ Before design work the plan was checked against the requirements by working conc
 Every finding below comes with its failing case, and the plan in the specification has been fixed for each.
 Findings R1 to R8 come from that review.
 Findings L1 to L7 were found later by reading the plan and the wrappers.
-Of these only L6 has been seen in a simulation, of the reset synchronizer alone.
+Of these only L6 was seen in a simulation, of the reset synchronizer alone, which also showed the fixed synchronizer keeping the port closed.
 
 Testbench runs are named as in ``tb/``, and layout items by the flow stage or sign-off check that shows them.
 
@@ -74,7 +74,7 @@ Testbench runs are named as in ``tb/``, and layout items by the flow stage or si
      - none
      - The case does not hold for this macro.
        The ``fakeregfile_128x64`` has a 64-bit write mask (``wmask_in``), so each context's 32-bit half word is written alone.
-     - ``lists``
+     - ``ready_lists``
    * - L3
      - A core reset comes during an egress stall.
        The output register's clock gate is closed by ``out_ready`` low, so its synchronous reset never acts, and an old packet is still valid at the east port after the reset.
@@ -98,13 +98,14 @@ Testbench runs are named as in ``tb/``, and layout items by the flow stage or si
        For one cycle the port shows the flip-flops' old state, which is ``in_ready`` or ``out_valid`` from before the reset, or a spurious ``cfg_ack``.
        A simulation of ``rde_reset_sync`` alone showed the old port value for one cycle after such a pulse.
      - serious
-     - ``in_ready``, ``out_valid`` and ``cfg_ack`` are also ANDed with NOT the logic reset, which asserts at the edge at which the gate opens after such a pulse.
-     - ``core_reset`` and ``cfg_reset``, with a reset pulse shorter than one clock period during traffic
+     - The port gate is the release stage ANDed with NOT the logic reset, so it opens only at the edge at which the logic reset releases.
+     - Not yet covered by the testbench, whose reset pulses each span at least one clock edge.
+       It needs a ``core_reset`` and a ``cfg_reset`` case with a pulse shorter than one clock period during traffic.
    * - L7
      - A core reset drops a program or table token between its slot and its memory.
        If the sequencer counted the request as served at the slot, the write would be acknowledged but never done.
      - serious
      - A request counts as served only when its token has reached its memory, and a dropped token is issued again after the reset.
-     - ``core_reset``, with a reset between the slot and the memory stage of a commit
+     - ``core_reset``, with resets at random points of a pending program commit
 
 The review also worked through and found sound the timestamp wrap, the nine-pass limit with eight lists, admission against 256 contexts, bank steering of parks against resumes, context re-grant, the widths of the link entry and the state fields, the macro area (21,500 um2), the core outline (300 x 187 um at 52%), the SRAM power total (40.4 mW), the 8-cycle latency against 11, the one-cycle loops (estimated at 0.45 to 0.8 ns), and the reach of the ECO (no output flip-flop moves, and about 1,100 cells are estimated against 2,000 allowed).

@@ -293,12 +293,13 @@ Registers on port paths (west, east and south) must be clocked within 30 ps of t
 ``cfg_clk`` has its own small tree in the south.
 
 Every reset asserts asynchronously and is released through ``rde_reset_sync``.
-Its first two flip-flops take the reset asynchronously and give the port gate, which falls at once and rises on the second clock edge after the release.
-Two more flip-flops resynchronize the gate on both edges into the logic reset, which every other flip-flop uses synchronously.
-The logic reset asserts on the second edge after the fall and releases on the second edge after the gate.
+Its first two flip-flops take the reset asynchronously and form the release stage, which rises on the second clock edge after the reset input rises.
+Two more flip-flops resynchronize the release stage on both edges into the logic reset, which every other flip-flop uses synchronously.
+The logic reset asserts on the second edge after the input falls and releases on the fourth edge after it rises.
+The port gate is the release stage ANDed with NOT the logic reset.
+It falls at once and opens at the edge at which the logic reset releases, so a port never opens before the logic behind it has been reset.
+This also holds after a reset pulse with no rising clock edge inside it, or one given while the clock is stopped, for which the release stage alone would open the port one cycle before the logic reset acts.
 The asynchronous signal thus reaches only the port gates, and never an SRAM enable or a register's data part-way through a cycle.
-After a reset pulse with no rising clock edge inside it, or one given while the clock is stopped, the gate rises at the same edge at which the logic reset asserts, and the port flip-flops still hold their old state for one cycle.
-``in_ready``, ``out_valid`` and ``cfg_ack`` are therefore ANDed with both the gate and NOT the logic reset of their domain, which keeps each port low until its logic has been reset.
 The kit has no scan flip-flop with an asynchronous reset, which is a second reason for synchronous resets.
 
 ==========================  ===========  ==============================================
