@@ -59,7 +59,7 @@ The minimum delays are 0, so the chip must hold each input until the mean arriva
 The chip must therefore balance its own clock to the block's mean insertion delay, which the Liberty views will give (to be delivered).
 
 ``out_ready`` drives the clock-gate enable of the block's output register.
-It has the same input budget as the other link inputs.
+Its budget, like that of ``in_ready``, is the same in both revisions.
 
 Pins
 ----

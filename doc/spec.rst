@@ -417,10 +417,11 @@ Port delays count from the mean clock arrival at the registers, and the minimum 
 ==================================  ==============  ===============  ======================================
 Path                                Budget outside  Period           Left inside (less setup uncertainty)
 ==================================  ==============  ===============  ======================================
-west inputs, ``out_ready``          470 ps          1.176 ns         671 ps
-``in_ready``, east outputs          470 ps          1.176 ns         671 ps
+west inputs, base                   470 ps          1.176 ns         671 ps
 west inputs, ECO revision           610 ps          1.176 ns         531 ps
+east outputs, base                  470 ps          1.176 ns         671 ps
 east outputs, ECO revision          590 ps          1.176 ns         551 ps
+``in_ready``, ``out_ready``         470 ps          1.176 ns         671 ps
 register port                       3.5 ns          10 ns            6.465 ns
 scan ports in shift                 3.0 ns          10 ns            6.965 ns
 clock crossings, reset assertion    max delay       1.176 ns         no hold check
