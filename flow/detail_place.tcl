@@ -1,0 +1,27 @@
+source flow/settings.tcl
+read_db $build_dir/8_scan_stitch.odb
+source flow/load_timing.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the stitched chains must leave no scan pin untimed
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops]} {
+  error "placement: the constraints leave gaps"
+}
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 1 -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build_dir/9_placed.odb
+write_def $build_dir/placed.def
+write_verilog $build_dir/placed.v

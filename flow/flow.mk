@@ -1,0 +1,56 @@
+PNR ?= openroad
+OPENROAD ?= openroad
+PYTHON ?= python3
+PNR_THREADS ?= 4
+PNR_DIR ?= build/pnr
+RDE_NETLIST ?= build/syn/rde.v
+RDE_SDC ?= sdc/rde_func.sdc
+export PNR_DIR RDE_NETLIST RDE_SDC
+
+# the layout times scan_en as an input, so that shift paths get hold repair
+export RDE_SCAN_EN = free
+
+PNR_RUN = $(PNR) -exit -no_init -threads $(PNR_THREADS)
+PNR_COMMON = flow/settings.tcl flow/flow.mk
+PNR_TIMING = flow/libraries.tcl flow/load_timing.tcl
+
+.PHONY: floorplan place check-floorplan picture
+
+floorplan: $(PNR_DIR)/5_power.odb
+place: $(PNR_DIR)/placed.def
+
+$(PNR_DIR)/1_setup.odb: flow/setup.tcl flow/libraries.tcl $(PNR_COMMON) $(RDE_NETLIST) $(RDE_SDC)
+	mkdir -p $(PNR_DIR)
+	$(PNR_RUN) -log $(PNR_DIR)/1_setup.log flow/setup.tcl
+
+$(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/1_setup.odb flow/floorplan.tcl $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/2_floorplan.log flow/floorplan.tcl
+
+$(PNR_DIR)/3_macros.odb: $(PNR_DIR)/2_floorplan.odb flow/macros.tcl $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/3_macros.log flow/macros.tcl
+
+$(PNR_DIR)/4_pins.odb: $(PNR_DIR)/3_macros.odb flow/pins.tcl $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/4_pins.log flow/pins.tcl
+
+$(PNR_DIR)/5_power.odb: $(PNR_DIR)/4_pins.odb flow/power.tcl $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/5_power.log flow/power.tcl
+
+$(PNR_DIR)/6_scan_swap.odb: $(PNR_DIR)/5_power.odb flow/scan_swap.tcl $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/6_scan_swap.log flow/scan_swap.tcl
+
+$(PNR_DIR)/7_global_place.odb: $(PNR_DIR)/6_scan_swap.odb flow/global_place.tcl $(PNR_COMMON) $(PNR_TIMING)
+	$(PNR_RUN) -log $(PNR_DIR)/7_global_place.log flow/global_place.tcl
+
+$(PNR_DIR)/8_scan_stitch.odb: $(PNR_DIR)/7_global_place.odb flow/scan_stitch.tcl $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/8_scan_stitch.log flow/scan_stitch.tcl
+
+$(PNR_DIR)/9_placed.odb $(PNR_DIR)/placed.def &: $(PNR_DIR)/8_scan_stitch.odb flow/detail_place.tcl $(PNR_COMMON) $(PNR_TIMING)
+	$(PNR_RUN) -log $(PNR_DIR)/9_placed.log flow/detail_place.tcl
+
+check-floorplan: $(PNR_DIR)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/placed.def --netlist $(RDE_NETLIST) --settings flow/settings.tcl
+
+picture: doc/images/rde_placed.png
+
+doc/images/rde_placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/picture.tcl

@@ -1,0 +1,51 @@
+source flow/settings.tcl
+read_db $build_dir/3_macros.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_height [expr {double([$die dy]) / $dbu}]
+
+proc ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set group {}
+    foreach port [get_ports $pattern] {
+      lappend group [get_full_name $port]
+    }
+    lappend names {*}[lsort -dictionary $group]
+  }
+  return $names
+}
+
+# west link: control first, then metadata and header in bit order from the south
+set west_low [expr {[lindex $west_span 0] * $die_height}]
+set west_high [expr {[lindex $west_span 1] * $die_height}]
+set_io_pin_constraint -pin_names [ports {in_valid in_ready in_meta* in_header*}] -group -order
+set_io_pin_constraint -pin_names [ports {in_valid in_ready in_meta* in_header*}] \
+  -region left:$west_low-$west_high
+
+# east link: the same order as the west
+set east_low [expr {[lindex $east_span 0] * $die_height}]
+set east_high [expr {[lindex $east_span 1] * $die_height}]
+set_io_pin_constraint -pin_names [ports {out_valid out_ready out_meta* out_header*}] -group -order
+set_io_pin_constraint -pin_names [ports {out_valid out_ready out_meta* out_header*}] \
+  -region right:$east_low-$east_high
+
+# south edge: register port, scan, clocks and resets, in the gaps of the south macro row
+set_io_pin_constraint -pin_names [ports {clk rst_n cfg_* scan_*}] -region bottom:*
+set exclusions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMin] < [$die dy] / 2} {
+      lappend exclusions -exclude \
+        bottom:[expr {double([$box xMin]) / $dbu}]-[expr {double([$box xMax]) / $dbu}]
+    }
+  }
+}
+
+place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
+  -corner_avoidance 2.0 {*}$exclusions
+
+write_db $build_dir/4_pins.odb

@@ -1,0 +1,38 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(PNR_DIR)
+set design_top rde
+
+# libraries
+set cell_vts {R L SL}
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeregfile_128x64}
+
+# floorplan
+set start_utilization 0.52
+set aspect_ratio 1.6
+set site_name asap7sc7p5t
+
+# macros
+set macro_strip 25.0
+set macro_channel 7.0
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+
+# pins
+set west_span {0.25 0.75}
+set east_span {0.45 0.95}
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M5 M7}
+
+# taps and grid
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan
+set scan_chains 32
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx* SDFL*}
