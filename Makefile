@@ -17,6 +17,9 @@ FUNC_SDC = sdc/rde_func.sdc
 PLACED_NETLIST ?= build/pnr/placed.v
 EARLY_INPUT ?= $(SYN_NETLIST)
 
+# Synthesis and sign-off hold scan_en as the modes say, whatever the layout flow exports.
+HELD_SCAN = env -u RDE_SCAN_EN
+
 .PHONY: synth equiv equiv-placed early bench
 
 # synthesis
@@ -25,7 +28,7 @@ synth: $(SYN_NETLIST)
 $(SYN_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 	mkdir -p $(SYN_DIR)
 	rm -rf $(SYN_DIR)/stages
-	$(SYNTH_RUN) $(SYN_DIR) $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(SYN_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	$(HELD_SCAN) $(SYNTH_RUN) $(SYN_DIR) $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(SYN_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 	cat $(SYN_DIR)/rde_vt.rpt
 
 # equivalence with the RTL
@@ -37,7 +40,7 @@ equiv-placed: $(PLACED_NETLIST)
 
 # constraints before routing
 early: $(EARLY_INPUT)
-	signoff run signoff/rde.toml --early $(EARLY_INPUT) --out $(SYN_DIR)/early -j 4
+	$(HELD_SCAN) signoff run signoff/rde.toml --early $(EARLY_INPUT) --out $(SYN_DIR)/early -j 4
 
 # testbench, one run for each plusargs entry
 bench:

@@ -39,6 +39,16 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 reason = "board resets, asserted asynchronously and released through rde_reset_sync"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request_level", "u_cfg_port.acknowledge_level"]
+reason = "request and acknowledge levels of the register port handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_write", "u_cfg_port.held_address", "u_cfg_port.held_data", "u_cfg_port.read_data"]
+reason = "held while the opposite handshake level is high, and loaded only once that level has passed its synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
