@@ -129,8 +129,8 @@ module rde_match
   );
 
   // entry valid bits
+  logic [7:0] lookup_index [WAYS];
   logic [3:0] entry_valid;
-  logic [3:0] lookup_entry_valid;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_valid
     logic valid_clock;
@@ -147,15 +147,17 @@ module rde_match
       if (reset)
         valid_bits <= '0;
       else
-        valid_bits[way_address[w]] <= table_access_valid_bit;
+        valid_bits[table_access_address[10:3]] <= table_access_valid_bit;
     end
 
-    assign entry_valid[w] = valid_bits[way_address[w]];
+    assign entry_valid[w] = valid_bits[lookup_index[w]];
   end
 
-  // read at the same edge as the SRAMs, so a write in the slot ahead is seen
+  // The valid bits are read in the cycle after edge 5, beside the SRAM access, which keeps the
+  // 256-way select off the hash path. Writes still land at edge 5, so a pass sees every access
+  // issued before it and none issued after it.
   always_ff @(posedge clk) begin
-    lookup_entry_valid <= entry_valid;
+    lookup_index <= way_address;
   end
 
   // lookup stage
@@ -211,7 +213,7 @@ module rde_match
 
   always_comb begin
     for (int w = 0; w < WAYS; w++)
-      way_hit[w] = lookup_entry_valid[w] && way_key[w] == 128'(lookup_key);
+      way_hit[w] = entry_valid[w] && way_key[w] == 128'(lookup_key);
   end
 
   always_comb begin
@@ -232,15 +234,18 @@ module rde_match
     .gated_clk(match_clock)
   );
 
+  // the hit bit is kept clear between passes, so the merge never chooses on an unknown
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       match_valid <= 1'b0;
-    else
+      match_hit <= 1'b0;
+    end else begin
       match_valid <= lookup_valid;
+      match_hit <= lookup_valid && hit_next;
+    end
   end
 
   always_ff @(posedge match_clock) begin
-    match_hit <= hit_next;
     match_action_data <= action_data_next;
     match_header <= lookup_header;
     match_meta <= lookup_meta;
@@ -263,7 +268,7 @@ module rde_match
       3'd2: field_next = way_key[lookup_way][95:64];
       3'd3: field_next = way_key[lookup_way][127:96];
       3'd4: field_next = way_data[lookup_way];
-      3'd5: field_next = 32'(lookup_entry_valid[lookup_way]);
+      3'd5: field_next = 32'(entry_valid[lookup_way]);
       default: field_next = '0;
     endcase
   end
