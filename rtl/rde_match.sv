@@ -153,9 +153,9 @@ module rde_match
     assign entry_valid[w] = valid_bits[lookup_index[w]];
   end
 
-  // The valid bits are read in the cycle after edge 5, beside the SRAM access, which keeps the
-  // 256-way select off the hash path. Writes still land at edge 5, so a pass sees every access
-  // issued before it and none issued after it.
+  // the valid bits are read in the cycle after edge 5, beside the SRAM access, to keep the
+  // 256-way select off the hash path. writes still land at edge 5, so a pass sees every
+  // access issued before it and none issued after it.
   always_ff @(posedge clk) begin
     lookup_index <= way_address;
   end

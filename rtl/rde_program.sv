@@ -34,8 +34,9 @@ module rde_program
   logic [5:0] memory_address;
   logic [255:0] memory_read_data;
 
-  // program memory port. an access acts only at an edge outside the core reset, so
-  // that one caught by the reset leaves the memory as it was and is issued again
+  // program memory port
+  // an access acts only at an edge outside the core reset, so that one caught by the
+  // reset leaves the memory as it was and is issued again
   assign program_access = issue_access && !reset && !access_address[13];
   assign memory_enable = issue_valid || program_access;
   assign memory_write = program_access && access_write;
