@@ -10,6 +10,12 @@ package rde_pkg;
   localparam int WAYS = 4;
   localparam int MAX_PASSES = 9;
 
+  // egress entries including the output register, one credit each. a credit
+  // taken by the pick before edge 1 returns after the transfer at edge 9 and
+  // serves the pick before edge 10, so nine credits close the loop. the tenth
+  // covers one register on the credit return.
+  localparam int EGRESS_DEPTH = 10;
+
   // context state word
   localparam int STATE_PC_LSB = 0;
   localparam int STATE_COUNT_LSB = 6;
