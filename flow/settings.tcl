@@ -32,6 +32,8 @@ set scan_chains 32
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # placement
+set port_column_width 10.0
+set east_register_span {0.05 0.95}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62

@@ -54,7 +54,8 @@ def read_settings(path):
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")
     for name in ("start_utilization", "site_name", "macro_masters", "aspect_ratio", "macro_strip", "macro_channel",
-                 "macro_halo_x", "macro_halo_y", "scan_chains", "signal_layers"):
+                 "macro_halo_x", "macro_halo_y", "scan_chains", "signal_layers", "west_span", "east_span",
+                 "port_column_width", "east_register_span"):
         if name not in settings:
             raise Unreadable(f"{path} sets no {name}")
     return settings
@@ -153,12 +154,14 @@ def read_def(path):
 
     pins = {}
     for words in statements(text, "PINS"):
-        pin = {"net": None, "use": "SIGNAL", "layers": set(), "location": None}
+        pin = {"net": None, "use": "SIGNAL", "direction": None, "layers": set(), "location": None}
         for index, word in enumerate(words):
             if word == "NET":
                 pin["net"] = words[index + 1]
             elif word == "USE":
                 pin["use"] = words[index + 1]
+            elif word == "DIRECTION":
+                pin["direction"] = words[index + 1]
             elif word == "LAYER":
                 pin["layers"].add(words[index + 1])
             elif word in ("PLACED", "FIXED", "COVER"):
@@ -380,6 +383,62 @@ def check_pins(report, design, settings):
                 f"{misplaced['other'][:3]}")
 
 
+def check_port_registers(report, design, settings, lefs):
+    """Link registers stand in columns along their edges, wide enough for the revision's east span."""
+    components = design["components"]
+    nets = design["nets"]
+    scale = design["dbu"]
+    llx, lly, urx, ury = design["die"]
+    height = ury - lly
+    width = float(settings["port_column_width"])
+    east_span = [float(value) for value in settings["east_register_span"].split()]
+    west_span = [float(value) for value in settings["west_span"].split()]
+    net_of = {terminal: net for net, terminals in nets.items() for terminal in terminals}
+
+    def direction(component, pin):
+        return lefs[components[component]["master"]]["pins"].get(pin, {}).get("direction")
+
+    def registers(port, inward):
+        found = set()
+        pending = [design["pins"][port]["net"]]
+        while pending:
+            for component, pin in nets.get(pending.pop(), []):
+                if component == "PIN" or (direction(component, pin) == "OUTPUT") == inward:
+                    continue
+                master = components[component]["master"]
+                if re.match(r"(BUF|INV|HB)", master):
+                    for other, other_direction in lefs[master]["pins"].items():
+                        if other_direction["direction"] == ("OUTPUT" if inward else "INPUT"):
+                            if (component, other) in net_of:
+                                pending.append(net_of[(component, other)])
+                elif re.match(r"(SDF|DFF)", master):
+                    found.add(component)
+        return found
+
+    west = set()
+    east = set()
+    for port, pin in design["pins"].items():
+        base = port.split("[")[0]
+        if WEST_PORTS.fullmatch(base):
+            west |= registers(port, pin["direction"] == "INPUT")
+        elif EAST_PORTS.fullmatch(base):
+            east |= registers(port, pin["direction"] == "INPUT")
+    outside = []
+    for name in west:
+        x1, y1, x2, y2 = placed_box(components[name], lefs, scale)
+        fraction = ((y1 + y2) / 2 - lly) / height
+        if x2 - llx > width + 1e-6 or not west_span[0] <= fraction <= west_span[1]:
+            outside.append(name)
+    for name in east:
+        x1, y1, x2, y2 = placed_box(components[name], lefs, scale)
+        fraction = ((y1 + y2) / 2 - lly) / height
+        if urx - x1 > width + 1e-6 or not east_span[0] <= fraction <= east_span[1]:
+            outside.append(name)
+    report.item(len(west) > 0 and len(east) > 0 and not outside, "link registers at the edges",
+                f"{len(west)} west and {len(east)} east registers, {len(outside)} outside the {width} um "
+                f"columns {outside[:3]}")
+
+
 def check_layers(report, design, settings):
     top = layer_number(settings["signal_layers"].split("-")[-1])
     report.item(top is not None and top <= TOP_SIGNAL_LAYER, "signal layer setting",
@@ -510,6 +569,7 @@ def main():
         core = check_outline(report, design, settings, lefs, arguments.netlist)
         check_macros(report, design, settings, lefs, core)
         check_pins(report, design, settings)
+        check_port_registers(report, design, settings, lefs)
         check_layers(report, design, settings)
         check_scan(report, design, settings, lefs)
     except (Unreadable, KeyError, ValueError, IndexError) as error:
