@@ -14,13 +14,18 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# slow corner with ideal clocks: hold is mended after the clock tree
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
-report_checks -path_delay min -group_path_count 1 -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $build_dir/9_placed_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $build_dir/9_placed_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/9_placed_limits.rpt
+report_cell_usage > $build_dir/9_placed_cells.rpt
 report_worst_slack -max -digits 1
 report_tns -digits 1
+report_worst_slack -min -digits 1
 report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $build_dir/9_placed.odb
 write_def $build_dir/placed.def
