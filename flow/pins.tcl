@@ -33,16 +33,48 @@ set_io_pin_constraint -pin_names [ports {out_valid out_ready out_meta* out_heade
   -region right:$east_low-$east_high
 
 # south edge: register port, scan, clocks and resets, in the gaps of the south macro row
-set_io_pin_constraint -pin_names [ports {clk rst_n cfg_* scan_*}] -region bottom:*
-set exclusions {}
+set_io_pin_constraint -pin_names [ports {clk rst_n cfg_* scan_en}] -region bottom:*
+set core [$block getCoreArea]
+set spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     if {[$box yMin] < [$die dy] / 2} {
-      lappend exclusions -exclude \
-        bottom:[expr {double([$box xMin]) / $dbu}]-[expr {double([$box xMax]) / $dbu}]
+      lappend spans [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
     }
   }
+}
+set exclusions {}
+set gaps {}
+set x [expr {double([$core xMin]) / $dbu}]
+foreach span [lsort -real -index 0 $spans] {
+  lassign $span low high
+  lappend exclusions -exclude bottom:$low-$high
+  if {$low > $x} {
+    lappend gaps [list $x $low]
+  }
+  set x [expr {max($x, $high)}]
+}
+lappend gaps [list $x [expr {double([$core xMax]) / $dbu}]]
+
+# each chain's scan_in and scan_out take the middle of one of 32 equal shares of
+# the free south edge, west to east, beside the column that its chain is stitched from
+set free 0.0
+foreach gap $gaps {
+  set free [expr {$free + [lindex $gap 1] - [lindex $gap 0]}]
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set offset [expr {($chain + 0.5) * $free / $scan_chains}]
+  foreach gap $gaps {
+    lassign $gap low high
+    if {$offset <= $high - $low} {
+      set centre [expr {min(max($low + $offset, $low + 2.0), $high - 2.0)}]
+      break
+    }
+    set offset [expr {$offset - ($high - $low)}]
+  }
+  set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] \
+    -region bottom:[expr {$centre - 1.5}]-[expr {$centre + 1.5}]
 }
 
 place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
