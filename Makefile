@@ -8,19 +8,21 @@ design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); 
 RTL_FILES := $(call design,d["files"])
 BENCH_TOP := $(call design,[d["bench"]["top"]])
 BENCH_FILES := $(call design,d["bench"]["files"])
+BENCH_INC := $(call design,d["bench"]["inc"] + d["inc"])
 MODEL_FILES := $(wildcard models/*.sv)
 CORE_PERIOD_NS := $(call design,[str(d["clocks"][0]["period_ns"])])
 
 SYN_DIR = build/syn
 SYN_NETLIST = $(SYN_DIR)/rde.v
 FUNC_SDC = sdc/rde_func.sdc
-PLACED_NETLIST ?= build/pnr/placed.v
-EARLY_INPUT ?= $(SYN_NETLIST)
+PNR_DIR ?= build/pnr
+PLACED_DEF = $(PNR_DIR)/placed.def
+PLACED_NETLIST = $(PNR_DIR)/placed.v
 
 # Synthesis and sign-off hold scan_en as the modes say, whatever the layout flow exports.
 HELD_SCAN = env -u RDE_SCAN_EN
 
-.PHONY: synth equiv equiv-placed early bench
+.PHONY: synth equiv equiv-placed early early-placed bench
 
 # synthesis
 synth: $(SYN_NETLIST)
@@ -35,12 +37,15 @@ $(SYN_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 equiv: $(SYN_NETLIST)
 	$(EQUIV_RUN) $(SYN_NETLIST) $(SYN_DIR)/stages $(SYN_DIR)/equiv plain $(RTL_FILES)
 
-equiv-placed: $(PLACED_NETLIST)
+equiv-placed: $(PLACED_DEF)
 	$(EQUIV_RUN) $(PLACED_NETLIST) $(SYN_DIR)/stages $(SYN_DIR)/equiv_placed scan $(RTL_FILES)
 
 # constraints before routing
-early: $(EARLY_INPUT)
-	$(HELD_SCAN) signoff run signoff/rde.toml --early $(EARLY_INPUT) --out $(SYN_DIR)/early -j 4
+early: $(SYN_NETLIST)
+	$(HELD_SCAN) signoff run signoff/rde.toml --early $(SYN_NETLIST) --out $(SYN_DIR)/early -j 4
+
+early-placed: $(PLACED_DEF)
+	$(HELD_SCAN) signoff run signoff/rde.toml --early $(PLACED_DEF) --out $(SYN_DIR)/early_placed -j 4
 
 # testbench, one run for each plusargs entry
 bench:
@@ -48,8 +53,8 @@ bench:
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SYN_DIR)/bench/runs.txt
 	status=0; \
 	while read -r plusargs; do \
-	  log=$(SYN_DIR)/bench/$$(echo $$plusargs | tr -c 'a-zA-Z0-9=\n' '_').log; \
-	  $(SIM_RUN) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 || status=1; \
+	  log=$(SYN_DIR)/bench/$$(echo $$plusargs | tr -d + | tr ' ' ,).log; \
+	  $(SIM_RUN) $(addprefix -I,$(BENCH_INC)) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 || status=1; \
 	  if grep -q 'BENCH FAIL' $$log || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then status=1; fi; \
 	  echo "$$plusargs: $$(tail -n 1 $$log)"; \
 	done < $(SYN_DIR)/bench/runs.txt; \
