@@ -77,7 +77,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     -region bottom:[expr {$centre - 1.5}]-[expr {$centre + 1.5}]
 }
 
+# three tracks between link pins spread each bus over most of its span
 place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
-  -corner_avoidance 2.0 {*}$exclusions
+  -min_distance 3 -min_distance_in_tracks -corner_avoidance 2.0 {*}$exclusions
 
 write_db $build_dir/4_pins.odb
