@@ -29,4 +29,4 @@ report_design_area
 
 write_db $build_dir/9_placed.odb
 write_def $build_dir/placed.def
-write_verilog $build_dir/placed.v
+write_verilog -remove_cells {TAPCELL*} $build_dir/placed.v

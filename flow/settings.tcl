@@ -37,4 +37,5 @@ set east_register_span {0.05 0.95}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
+# repairs leave SLVT alone, so the share that synthesis chose stays under its limit
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx* SDFL*}
