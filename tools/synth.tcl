@@ -34,20 +34,25 @@ report_design_area > $out_dir/rde_area.rpt
 report_checks -path_count 20 > $out_dir/rde_paths.rpt
 report_estimate -path_count 4 > $out_dir/rde_estimate.rpt
 
-# threshold voltage mix
+# standard cells by threshold flavour
 set counts [dict create R 0 L 0 SL 0]
+set areas [dict create R 0.0 L 0.0 SL 0.0]
 foreach cell [get_cells *] {
   if {[regexp {_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> vt]} {
     dict incr counts $vt
+    dict set areas $vt [expr {[dict get $areas $vt] + [get_property $cell area]}]
   }
 }
 set total 0
+set total_area 0.0
 dict for {vt count} $counts {
   incr total $count
+  set total_area [expr {$total_area + [dict get $areas $vt]}]
 }
 set report [open $out_dir/rde_vt.rpt w]
+puts $report "flavour   cells  share  area_um2"
 dict for {vt count} $counts {
-  puts $report [format "%-3s %7d %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
+  puts $report [format "%-7s %7d %5.1f%% %9.1f" $vt $count [expr {100.0 * $count / $total}] [dict get $areas $vt]]
 }
-puts $report [format "all %7d" $total]
+puts $report [format "%-7s %7d %6s %9.1f" all $total "" $total_area]
 close $report
