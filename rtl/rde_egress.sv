@@ -24,6 +24,7 @@ module rde_egress
   logic output_clk;
   logic ready_capture;
   logic valid_shadow;
+  logic sent_shadow;
   logic output_loaded;
   logic head_stale;
   logic [SLOTS-1:0] read_select;
@@ -50,14 +51,23 @@ module rde_egress
 
   // the pin value, so that no transfer is counted while the port is gated
   always_ff @(posedge clk) begin
-    valid_shadow <= out_valid;
+    sent_shadow <= out_valid;
   end
 
-  assign credit_return = valid_shadow & ready_capture;
-  assign departed = valid_shadow & ready_capture;
+  assign credit_return = sent_shadow & ready_capture;
+  assign departed = sent_shadow & ready_capture;
 
   // the queue learns one cycle late that the output register took its head,
   // so the entry taken at the last edge is skipped now and popped at the next.
+  // valid_shadow is the register's own value, because the gated pin would
+  // show a held word as an empty register.
+  always_ff @(posedge clk) begin
+    if (reset)
+      valid_shadow <= 1'b0;
+    else
+      valid_shadow <= output_valid;
+  end
+
   assign output_loaded = ready_capture | !valid_shadow;
   assign head_stale = output_loaded & output_valid;
 
