@@ -22,6 +22,9 @@ place: $(PNR_DIR)/placed.def
 $(PNR_DIR)/1_setup.odb: flow/setup.tcl flow/libraries.tcl $(PNR_COMMON) $(RDE_NETLIST) $(RDE_SDC)
 	mkdir -p $(PNR_DIR)
 	$(PNR_RUN) -log $(PNR_DIR)/1_setup.log flow/setup.tcl
+	@# a constraint that matches nothing is only a warning to the timer, so it stops the flow here
+	@if grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(PNR_DIR)/1_setup.log; then \
+	  rm -f $@; exit 1; fi
 
 $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/1_setup.odb flow/floorplan.tcl $(PNR_COMMON)
 	$(PNR_RUN) -log $(PNR_DIR)/2_floorplan.log flow/floorplan.tcl
