@@ -14,6 +14,18 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# new buffers on the supply, and every cell on the grid
+global_connect
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "placement: [$inst getName] has no net on [[$iterm getMTerm] getName]"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # slow corner with ideal clocks: hold is mended after the clock tree
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
