@@ -171,4 +171,8 @@ A register-port reset alone (``cfg_rst_n``):
 - lets an access that has already taken its slot complete, without an acknowledge;
 - leaves packet traffic untouched.
 
+The master belongs to the register-port domain, so it must lower ``cfg_req`` while ``cfg_rst_n`` is asserted.
+The core side starts no new access after a register-port reset until it has seen ``cfg_req`` low, because the ``clk`` side may leave that reset before the ``cfg_clk`` side.
+A request held high through the reset is therefore never served, and the next request after the reset is served once.
+
 After either reset ends, the first access or transfer may come in the first cycle.
