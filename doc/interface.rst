@@ -173,6 +173,6 @@ A register-port reset alone (``cfg_rst_n``):
 
 The master belongs to the register-port domain, so it must lower ``cfg_req`` while ``cfg_rst_n`` is asserted.
 The core side starts no new access after a register-port reset until it has seen ``cfg_req`` low, because the ``clk`` side may leave that reset before the ``cfg_clk`` side.
-A request held high through the reset is therefore never served, and the next request after the reset is served once.
+A request held high through the reset is therefore not served until ``cfg_req`` has been low, and the next request after the reset is served once.
 
 After either reset ends, the first access or transfer may come in the first cycle.
