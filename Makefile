@@ -25,12 +25,16 @@ HELD_SCAN = env -u RDE_SCAN_EN
 .PHONY: synth equiv equiv-placed early early-placed bench
 
 # synthesis
+# The netlist takes the start time of its run, so that an RTL file saved during the run
+# makes it out of date.
 synth: $(SYN_NETLIST)
 
 $(SYN_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 	mkdir -p $(SYN_DIR)
 	rm -rf $(SYN_DIR)/stages
+	touch $(SYN_DIR)/synth.start
 	$(HELD_SCAN) $(SYNTH_RUN) $(SYN_DIR) $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(SYN_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	touch -r $(SYN_DIR)/synth.start $@
 	cat $(SYN_DIR)/rde_vt.rpt
 
 # equivalence with the RTL
@@ -50,7 +54,8 @@ early-placed: $(PLACED_DEF)
 # testbench, one run for each plusargs entry
 bench:
 	mkdir -p $(SYN_DIR)/bench
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SYN_DIR)/bench/runs.txt
+	$(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $(SYN_DIR)/bench/runs.txt
+	test -s $(SYN_DIR)/bench/runs.txt
 	status=0; \
 	while read -r plusargs; do \
 	  log=$(SYN_DIR)/bench/$$(echo $$plusargs | tr -d + | tr ' ' ,).log; \
