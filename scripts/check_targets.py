@@ -1,0 +1,288 @@
+#!/usr/bin/env python3
+"""Reports the targets that sign-off does not measure, each with its measured value."""
+
+import argparse
+import glob
+import os
+import re
+import statistics
+import sys
+
+import check_floorplan as floorplan
+
+PLANNED_CELLS = 50000
+SLVT_SHARE = 0.32
+LATENCY_CYCLES = 11
+PORT_SKEW_PS = 30.0
+MACRO_SLEW_PS = 60.0
+EDGE_UM = 1.0
+
+# the plan's count is an estimate, and sign-off's size rule allows 1.5 times the planned cells.
+# The same factor holds here in both directions, because a netlist a third smaller than the
+# plan has lost logic as surely as one half again larger has outgrown the floorplan.
+CELL_RATIO = 1.5
+
+STANDARD_CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(R|L|SL))\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SINK = re.compile(r"^sink (\S+) (port|macro|register) (\S+) (-?[\d.]+) (-?[\d.]+) (\S.*)$")
+FIGURE = re.compile(r"^FIGURE single_pass_latency_cycles (-?\d+)\s*$", re.M)
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+        self.not_run = 0
+
+    def item(self, passed, name, target, measured):
+        print(f"{'PASS' if passed else 'FAIL':<8} {name}: target {target}, measured {measured}")
+        if passed:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+    def skip(self, name, target, reason):
+        print(f"{'NOT RUN':<8} {name}: target {target}, {reason}")
+        self.not_run += 1
+
+
+def percent(value):
+    return f"{100 * value:.2f}%"
+
+
+def floorplan_items(report, arguments):
+    targets = {
+        "starting utilization": f"{percent(floorplan.TARGET_UTILIZATION)} within "
+                                f"{100 * floorplan.UTILIZATION_TOLERANCE:.1f} points",
+        "outline ratio": f"west-east {floorplan.TARGET_ASPECT} times north-south",
+        "west link pins": "on the west edge, 25% to 75% from the south-west corner",
+        "east link pins": "on the east edge, 45% to 95% from the south-east corner",
+        "south pins": "register port, scan, clocks and resets on the south edge",
+    }
+    try:
+        settings = floorplan.read_settings(arguments.settings)
+        lef_files = sorted(glob.glob(os.path.join(arguments.lef_dir, "asap7sc7p5t_28_*_1x_*.lef")))
+        lef_files += [os.path.join(arguments.lef_dir, f"{macro}.lef") for macro in settings["macro_masters"].split()]
+        lefs = floorplan.read_lefs(lef_files)
+        design = floorplan.read_def(arguments.def_file)
+        area, count = floorplan.netlist_area(arguments.synth_netlist, lefs)
+    except (floorplan.Unreadable, KeyError, ValueError, IndexError) as error:
+        for name, target in targets.items():
+            report.skip(name, target, f"cannot read the layout: {error}")
+        return
+
+    llx, lly, urx, ury = design["die"]
+    width, height = urx - llx, ury - lly
+    core_width = max(row[2] for row in design["rows"]) - min(row[0] for row in design["rows"])
+    site_height = lefs["_sites"][settings["site_name"]][1]
+    core_height = max(row[1] for row in design["rows"]) + site_height - min(row[1] for row in design["rows"])
+    utilization = area / (core_width * core_height)
+    report.item(abs(utilization - floorplan.TARGET_UTILIZATION) <= floorplan.UTILIZATION_TOLERANCE,
+                "starting utilization", targets["starting utilization"],
+                f"{percent(utilization)} ({count} cells and macros of the synthesized netlist, {area:.0f} um2, "
+                f"core {core_width:.2f} x {core_height:.2f} um)")
+    aspect = width / height
+    report.item(abs(aspect - floorplan.TARGET_ASPECT) <= floorplan.ASPECT_TOLERANCE * floorplan.TARGET_ASPECT,
+                "outline ratio", targets["outline ratio"], f"{aspect:.4f} ({width:.3f} x {height:.3f} um)")
+
+    sides = {"west": [], "east": [], "south": []}
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        base = name.split("[")[0]
+        for side, pattern in (("west", floorplan.WEST_PORTS), ("east", floorplan.EAST_PORTS),
+                              ("south", floorplan.SOUTH_PORTS)):
+            if pattern.fullmatch(base):
+                sides[side].append((name, pin["location"]))
+
+    for side, span in (("west", (0.25, 0.75)), ("east", (0.45, 0.95))):
+        fractions = []
+        off_edge = []
+        for name, location in sides[side]:
+            if location is None:
+                off_edge.append(name)
+                continue
+            x, y = location
+            if (x - llx if side == "west" else urx - x) > EDGE_UM:
+                off_edge.append(name)
+            fractions.append((y - lly) / height)
+        if not fractions:
+            report.item(False, f"{side} link pins", targets[f"{side} link pins"], "no placed pins")
+            continue
+        outside = [fraction for fraction in fractions if not span[0] <= fraction <= span[1]]
+        report.item(not off_edge and not outside, f"{side} link pins", targets[f"{side} link pins"],
+                    f"{len(sides[side])} pins from {percent(min(fractions))} to {percent(max(fractions))}, "
+                    f"{len(off_edge)} off the edge, {len(outside)} outside the span")
+
+    off_edge = [name for name, location in sides["south"] if location is None or location[1] - lly > EDGE_UM]
+    report.item(bool(sides["south"]) and not off_edge, "south pins", targets["south pins"],
+                f"{len(sides['south'])} pins, {len(off_edge)} off the south edge {off_edge[:3]}")
+
+
+def cell_items(report, netlist):
+    count_target = f"about {PLANNED_CELLS:,}, within {CELL_RATIO} times either way"
+    slvt_target = f"at most {percent(SLVT_SHARE)} of standard cells"
+    try:
+        with open(netlist) as handle:
+            text = handle.read()
+    except OSError as error:
+        report.skip("standard cells", count_target, f"cannot read the netlist: {error}")
+        report.skip("SLVT share", slvt_target, f"cannot read the netlist: {error}")
+        return
+
+    flavours = {"R": 0, "L": 0, "SL": 0}
+    for master, flavour, name in STANDARD_CELL.findall(text):
+        if not PHYSICAL_ONLY.match(master):
+            flavours[flavour] += 1
+    cells = sum(flavours.values())
+    if cells == 0:
+        report.item(False, "standard cells", count_target, f"no standard cell in {netlist}")
+        report.item(False, "SLVT share", slvt_target, f"no standard cell in {netlist}")
+        return
+    ratio = cells / PLANNED_CELLS
+    report.item(1 / CELL_RATIO <= ratio <= CELL_RATIO, "standard cells", count_target,
+                f"{cells:,} ({100 * (ratio - 1):+.1f}% against the plan)")
+    share = flavours["SL"] / cells
+    report.item(share <= SLVT_SHARE, "SLVT share", slvt_target,
+                f"{percent(share)} ({flavours['SL']:,} SLVT, {flavours['L']:,} LVT, {flavours['R']:,} RVT)")
+
+
+def read_clock_report(path):
+    """Sinks by clock and class, and the reason the report can't be used."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError:
+        return None, f"no clock-tree report ({path})"
+    sinks = []
+    unclocked = []
+    trees = 0
+    parasitics = None
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "missing":
+            return None, f"no layout with a clock tree ({words[1]} not found)"
+        if words[0] == "failed":
+            return None, f"the clock-tree measurement failed, see {words[1]}"
+        if words[0] == "tree" and len(words) == 4:
+            if words[2] != "built":
+                return None, f"no clock tree in the layout: {words[3]} sinks on the net of port {words[1]}"
+            trees += 1
+        elif words[0] == "parasitics":
+            parasitics = line.split(None, 1)[1]
+        elif words[0] == "sink":
+            match = SINK.match(line)
+            if not match:
+                return None, f"unparsed line in {path}: {line[:80]}"
+            clocks, kind, side, arrival, slew, pin = match.groups()
+            sinks.append({"clock": clocks, "class": kind, "side": side, "arrival": float(arrival),
+                          "slew": float(slew), "pin": pin})
+        elif words[0] == "unclocked" and len(words) >= 4:
+            unclocked.append(line)
+        else:
+            return None, f"unparsed line in {path}: {line[:80]}"
+    if unclocked:
+        return None, f"{len(unclocked)} sinks on no clock, first {unclocked[0]}"
+    if trees != 2 or parasitics is None or not sinks:
+        return None, f"{path} is incomplete ({trees} trees, {len(sinks)} sinks, parasitics {parasitics})"
+    return sinks, parasitics
+
+
+def clock_items(report, path):
+    port_target = f"every port register within {PORT_SKEW_PS:.0f} ps of their mean arrival"
+    names = {
+        "clk port registers": port_target,
+        "cfg_clk port registers": port_target,
+        "SRAM clock pins": f"within {PORT_SKEW_PS:.0f} ps of the mean arrival at the clk flip-flops",
+        "SRAM clock-pin slew": f"at most {MACRO_SLEW_PS:.0f} ps",
+    }
+    sinks, detail = read_clock_report(path)
+    if sinks is None:
+        for name, target in names.items():
+            report.skip(name, target, detail)
+        return
+    print(f"         clock arrivals at the slow corner, parasitics {detail}")
+
+    for clock in ("clk", "cfg_clk"):
+        name = f"{clock} port registers"
+        ports = [sink for sink in sinks if sink["class"] == "port" and sink["clock"] == clock]
+        unclocked = [sink["pin"] for sink in sinks
+                     if sink["class"] == "port" and sink["clock"] not in ("clk", "cfg_clk")]
+        if not ports:
+            report.item(False, name, names[name], "no port register on this clock")
+            continue
+        arrivals = [sink["arrival"] for sink in ports]
+        mean = statistics.fmean(arrivals)
+        worst = max(abs(arrival - mean) for arrival in arrivals)
+        sides = sorted({sink["side"] for sink in ports})
+        report.item(worst <= PORT_SKEW_PS and not unclocked, name, names[name],
+                    f"{len(ports)} registers ({', '.join(sides)}), insertion delay {min(arrivals):.1f} to "
+                    f"{max(arrivals):.1f} ps, mean {mean:.1f} ps, {worst:.1f} ps from the mean, "
+                    f"{len(unclocked)} port registers on no known clock {unclocked[:2]}")
+
+    flops = [sink["arrival"] for sink in sinks if sink["class"] in ("port", "register") and sink["clock"] == "clk"]
+    macros = [sink for sink in sinks if sink["class"] == "macro"]
+    if not flops or not macros:
+        report.item(False, "SRAM clock pins", names["SRAM clock pins"],
+                    f"{len(flops)} clk flip-flops and {len(macros)} SRAM clock pins found")
+        report.item(False, "SRAM clock-pin slew", names["SRAM clock-pin slew"], "no SRAM clock pin found")
+        return
+    flop_mean = statistics.fmean(flops)
+    arrivals = [sink["arrival"] for sink in macros]
+    worst = max(macros, key=lambda sink: abs(sink["arrival"] - flop_mean))
+    report.item(abs(worst["arrival"] - flop_mean) <= PORT_SKEW_PS and all(sink["clock"] == "clk" for sink in macros),
+                "SRAM clock pins", names["SRAM clock pins"],
+                f"{len(macros)} pins, insertion delay {min(arrivals):.1f} to {max(arrivals):.1f} ps against "
+                f"a flip-flop mean of {flop_mean:.1f} ps, worst {worst['arrival'] - flop_mean:+.1f} ps at {worst['pin']}")
+    slowest = max(macros, key=lambda sink: sink["slew"])
+    report.item(slowest["slew"] <= MACRO_SLEW_PS, "SRAM clock-pin slew", names["SRAM clock-pin slew"],
+                f"{slowest['slew']:.1f} ps at {slowest['pin']}")
+
+
+def latency_item(report, path):
+    name = "one-pass latency"
+    target = f"at most {LATENCY_CYCLES} cycles, FIGURE single_pass_latency_cycles of the latency run"
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError:
+        report.skip(name, target, f"no log of the latency run ({path})")
+        return
+    figures = FIGURE.findall(text)
+    lines = text.rstrip().splitlines()
+    passed = bool(lines) and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in text
+    if len(figures) != 1:
+        last = lines[-1] if lines else "nothing"
+        report.skip(name, target, f"{len(figures)} latency figures in {path}, which ends with: {last[:80]}")
+        return
+    cycles = int(figures[0])
+    report.item(0 < cycles <= LATENCY_CYCLES and passed, name, target,
+                f"{cycles} cycles, run {'passed' if passed else 'failed'}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
+    parser.add_argument("--synth-netlist", required=True, help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--netlist", required=True, help="netlist of the layout, for the cell count and SLVT share")
+    parser.add_argument("--settings", required=True, help="the flow's settings file")
+    parser.add_argument("--clock-report", required=True, help="sink arrivals written from the clock-tree database")
+    parser.add_argument("--latency-log", required=True, help="log of the testbench's latency run")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
+    arguments = parser.parse_args()
+
+    report = Report()
+    floorplan_items(report, arguments)
+    cell_items(report, arguments.netlist)
+    clock_items(report, arguments.clock_report)
+    latency_item(report, arguments.latency_log)
+    if report.not_run:
+        print(f"{report.not_run} targets not run count as failed")
+    print(f"targets: {report.passed} passed, {report.failed + report.not_run} failed")
+    return 0 if report.failed + report.not_run == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
