@@ -18,3 +18,6 @@ EQUIV_RUN = tools/equiv.sh
 
 # simulation: SOURCES.. PLUSARGS..
 SIM_RUN = $(SIM) sim --top $(BENCH_TOP) --seed 1
+
+# netlist simulation from X with the cells' functions and no delays, top in NETLIST_TOP
+SIM_NETLIST = $(SIM) sim --top $(NETLIST_TOP) -nospecify --seed 1
