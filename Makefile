@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 SHELL = /bin/bash
 PYTHON = python3
