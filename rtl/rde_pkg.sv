@@ -1,7 +1,7 @@
 package rde_pkg;
 
   // sizing
-  localparam int KEY_BYTES = 16;
+  localparam int KEY_BYTES = 15;
   localparam int HEADER_BITS = 512;
   localparam int META_BITS = 32;
   localparam int STATE_BITS = 32;
