@@ -35,10 +35,23 @@
   "bench": {
     "top": "rde_tb",
     "files": ["tb/rde_model.sv", "tb/rde_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=registers +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=cfg_reset +seed=1",
+      "+test=collide +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=contexts +seed=1",
+      "+test=pass_limit +seed=1",
+      "+test=ready_lists +seed=1",
+      "+test=wrap +seed=1",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/rde_model.sv",
