@@ -21,3 +21,10 @@ SIM_RUN = $(SIM) sim --top $(BENCH_TOP) --seed 1
 
 # netlist simulation from X with the cells' functions and no delays, top in NETLIST_TOP
 SIM_NETLIST = $(SIM) sim --top $(NETLIST_TOP) -nospecify --seed 1
+
+# every tool that the make targets call
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(OPENROAD); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
