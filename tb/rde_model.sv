@@ -340,8 +340,8 @@ package rde_model_pkg;
       return result;
     endfunction
 
-    // Every departing header the engine may legally send for a packet whose passes ran while the memories
-    // went from version low to version high. Passes of one packet see non-decreasing versions.
+    // every departing header the engine may legally send for a packet whose passes ran while the memories
+    // went from version low to version high; the passes of one packet see non-decreasing versions
     function void predict(header_t header, bit [5:0] pc, int low, int high, ref outcome_t outcomes[$]);
       search_state_t pending[$];
       search_state_t start;

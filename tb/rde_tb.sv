@@ -825,7 +825,7 @@ module rde_tb;
     end
   endtask
 
-  // A flow fixes the header bytes that its keys read, so that its packets hit where the table was loaded for it.
+  // a flow fixes the header bytes that its keys read, so that its packets hit where the table was loaded for it
   task automatic make_flow(bit [5:0] pc, int hit_percent);
     flow_t flow;
     header_t header = rng.header();

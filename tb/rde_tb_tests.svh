@@ -299,7 +299,7 @@
       set_enable(1'b1);
     end
 
-    // a reset right after the request rises, old_value the core can see it: served after the reset
+    // a reset right after the request rises, before the core can see it: served after the reset
     fork
       set_enable(1'b1);
       begin
@@ -399,7 +399,7 @@
       wait_accepted(accepted_total + 1, 2000);
     end
 
-    // a reset held while out_ready is low from old_value the reset until after it ends
+    // a reset held while out_ready is low from before the reset until after it ends
     sink_mode = SINK_STALL;
     wait_cycles(300);
     if (!out_held)
