@@ -870,6 +870,7 @@ module rde_tb;
     return new_packet(pc, rng.header());
   endfunction
 
+  // two-pass packets around arrivals 32,768 and 65,536, where waiting packets meet arrivals across the half-range and the wrap
   function automatic bit [5:0] wrap_plan_pc(longint index);
     if (index >= 32268 && index < 33268 || index >= 65036 && index < 66036)
       return 6'd2;
