@@ -77,6 +77,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     -region bottom:[expr {$centre - 1.5}]-[expr {$centre + 1.5}]
 }
 
+# The stripes of the grid run out to the core edge, which is the die edge, so
+# south pins keep 0.1 um clear of each pair of M5 and M7 stripes. The link
+# buses fit on their spans only without such gaps, and lie on M4, which has
+# no stripes. The power stage checks every pin against the stripes.
+set core_llx [expr {double([$core xMin]) / $dbu}]
+set core_urx [expr {double([$core xMax]) / $dbu}]
+foreach stripe $core_stripes {
+  lassign $stripe layer width spacing pitch offset
+  if {$layer ni $vertical_pin_layers} {
+    continue
+  }
+  for {set centre [expr {$core_llx + $offset}]} {$centre - $width / 2 < $core_urx} {set centre [expr {$centre + $pitch}]} {
+    set low [expr {max($core_llx, $centre - $width / 2 - 0.1)}]
+    set high [expr {min($core_urx, $centre + $width / 2 + $spacing + $width + 0.1)}]
+    lappend exclusions -exclude bottom:[format %.3f $low]-[format %.3f $high]
+  }
+}
+
 # three tracks between link pins spread each bus over most of its span
 place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
   -min_distance 3 -min_distance_in_tracks -corner_avoidance 2.0 {*}$exclusions

@@ -14,11 +14,10 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+foreach stripe $core_stripes {
+  lassign $stripe layer width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -35,5 +34,38 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# no signal pin may touch a stripe of its own layer
+set block [ord::get_db_block]
+set stripes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        lappend stripes [list [[$wire getTechLayer] getName] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+set clash {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      foreach stripe $stripes {
+        lassign $stripe stripe_layer x1 y1 x2 y2
+        if {$stripe_layer eq $layer && [$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+          lappend clash [$bterm getName]
+        }
+      }
+    }
+  }
+}
+if {[llength $clash]} {
+  error "power: [llength $clash] pins touch a stripe: [join [lrange $clash 0 9] {, }]"
+}
 
 write_db $build_dir/5_power.odb

@@ -26,6 +26,14 @@ set vertical_pin_layers {M5 M7}
 # taps and grid
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
+# core stripes, each a VSS and VDD pair: layer, width, spacing, pitch, offset of the first centre
+set core_stripes {
+  {M5 0.12 0.072 5.4 0.3}
+  {M6 0.288 0.096 5.4 0.513}
+  {M7 0.544 0.128 10.8 1.0}
+  {M8 1.6 1.0 21.6 2.0}
+  {M9 1.6 1.0 21.6 2.0}
+}
 
 # scan
 set scan_chains 32
