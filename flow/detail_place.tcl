@@ -8,6 +8,8 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -l
   error "placement: the constraints leave gaps"
 }
 
+# every port meets a buffer before any logic
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
