@@ -1,6 +1,7 @@
 PNR ?= openroad
 OPENROAD ?= openroad
 PYTHON ?= python3
+KLAYOUT ?= klayout
 PNR_THREADS ?= 4
 PNR_DIR ?= build/pnr
 RDE_NETLIST ?= build/syn/rde.v
@@ -11,13 +12,22 @@ export PNR_DIR RDE_NETLIST RDE_SDC
 export RDE_SCAN_EN = free
 
 PNR_RUN = $(PNR) -exit -no_init -threads $(PNR_THREADS)
-PNR_COMMON = flow/settings.tcl flow/flow.mk
+# a script of options that only the place-and-route tool takes, named by its make include
+PNR_HOOKS ?=
+export PNR_HOOKS
+PNR_COMMON = flow/settings.tcl flow/flow.mk $(PNR_HOOKS)
 PNR_TIMING = flow/libraries.tcl flow/load_timing.tcl
+PNR_CORNERS = flow/corners.tcl flow/load_corners.tcl flow/clock_report.tcl
+# the router takes more threads than the other stages
+ROUTE_THREADS ?= 8
 
-.PHONY: floorplan place check-floorplan picture
+.PHONY: floorplan place cts route final check-floorplan picture
 
 floorplan: $(PNR_DIR)/5_power.odb
 place: $(PNR_DIR)/placed.def
+cts: $(PNR_DIR)/10_cts.odb
+route: $(PNR_DIR)/12_route.odb
+final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 
 $(PNR_DIR)/1_setup.odb: flow/setup.tcl flow/libraries.tcl $(PNR_COMMON) $(RDE_NETLIST) $(RDE_SDC)
 	mkdir -p $(PNR_DIR)
@@ -50,10 +60,28 @@ $(PNR_DIR)/8_scan_stitch.odb: $(PNR_DIR)/7_global_place.odb flow/scan_stitch.tcl
 $(PNR_DIR)/9_placed.odb $(PNR_DIR)/placed.def &: $(PNR_DIR)/8_scan_stitch.odb flow/detail_place.tcl $(PNR_COMMON) $(PNR_TIMING)
 	$(PNR_RUN) -log $(PNR_DIR)/9_placed.log flow/detail_place.tcl
 
+$(PNR_DIR)/10_cts.odb: $(PNR_DIR)/9_placed.odb flow/cts.tcl flow/scan_reorder.tcl $(PNR_COMMON) $(PNR_CORNERS)
+	$(PNR_RUN) -log $(PNR_DIR)/10_cts.log flow/cts.tcl
+
+$(PNR_DIR)/11_global_route.odb: $(PNR_DIR)/10_cts.odb flow/global_route.tcl $(PNR_COMMON) $(PNR_CORNERS)
+	$(PNR_RUN) -log $(PNR_DIR)/11_global_route.log flow/global_route.tcl
+
+$(PNR_DIR)/12_route.odb: $(PNR_DIR)/11_global_route.odb flow/detail_route.tcl $(PNR_COMMON) $(PNR_CORNERS)
+	$(PNR) -exit -no_init -threads $(ROUTE_THREADS) -log $(PNR_DIR)/12_route.log flow/detail_route.tcl
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_physical.v &: $(PNR_DIR)/12_route.odb flow/finish.tcl $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/13_finish.log flow/finish.tcl
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/merge_gds.py flow/settings.tcl
+	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd settings_file=flow/settings.tcl -r flow/merge_gds.py
+
 check-floorplan: $(PNR_DIR)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/placed.def --netlist $(RDE_NETLIST) --settings flow/settings.tcl
 
-picture: doc/images/rde_placed.png
+picture: doc/images/rde_placed.png doc/images/rde_routed.png
 
 doc/images/rde_placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/picture.tcl
+
+doc/images/rde_routed.png: $(PNR_DIR)/final.def flow/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/routed_picture.tcl

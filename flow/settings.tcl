@@ -47,3 +47,35 @@ set clock_layers M4-M7
 set place_density 0.62
 # repairs leave SLVT alone, so the share that synthesis chose stays under its limit
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx* SDFL*}
+
+# clock tree
+set clock_rc_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+# skew and slew bounds for a tree builder that takes them, through the tool's hook below
+set clock_max_skew 40
+set clock_max_slew 50
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_reach 20.0
+# inputs held by case analysis or bounded by a delay limit, so no port budget counts from a register there
+set unbudgeted_inputs {scan_en rst_n cfg_rst_n}
+# delay cells for hold repair, which the pattern *xp* above bars
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set setup_margin 10
+set hold_margin 10
+
+# routing: detailed routing starts only with every slack above minus this, in ps
+set route_slack_floor 25
+
+# finish: fillers of every flavour, since a gap takes the implant of its
+# neighbours, and no decap cells, whose M1 could meet wires already routed
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set empty_gds_cells {^fake(ram|regfile)}
+
+# Options that only the place-and-route tool in use takes (tree bounds, the
+# reach of hold repair) are set by a hook script that its make include names.
+set tree_options {}
+set hold_options {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
