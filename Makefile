@@ -3,6 +3,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 
 SHELL = /bin/bash
+.DEFAULT_GOAL := all
 PYTHON = python3
 design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 
@@ -65,3 +66,16 @@ bench:
 	  echo "$$plusargs: $$(tail -n 1 $$log)"; \
 	done < $(SYN_DIR)/bench/runs.txt; \
 	exit $$status
+
+# continuous integration: function, the flow through placement, equivalence of the placed
+# netlist, constraints on the placed design, and the floorplan and scan targets
+CI_DIR = build/ci
+
+.PHONY: ci
+ci:
+	mkdir -p $(CI_DIR)
+	$(HELD_SCAN) signoff run signoff/rde.toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j 4
+	$(MAKE) place
+	$(MAKE) equiv-placed
+	$(MAKE) early-placed
+	$(MAKE) check-floorplan
