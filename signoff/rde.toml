@@ -55,30 +55,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
-# The wrappers hold no logic, only a macro or cell and its pins. A mutant on such a pin puts
-# an assignment into the clock or data path of the macro, and the delta delay that this adds
-# in a zero-delay simulation lets the macro sample its inputs after the registers that drive
-# them have changed.
 [[mutants.keep]]
-module = "rde_sram_256x128"
-reason = "macro wrapper without logic; a mutant on its clock pin races the macro in zero-delay simulation"
-
-[[mutants.keep]]
-module = "rde_sram_256x64"
-reason = "macro wrapper without logic; a mutant on its clock pin races the macro in zero-delay simulation"
-
-[[mutants.keep]]
-module = "rde_sram_256x32"
-reason = "macro wrapper without logic; a mutant on its clock pin races the macro in zero-delay simulation"
-
-[[mutants.keep]]
-module = "rde_sram_64x256"
-reason = "macro wrapper without logic; a mutant on its clock pin races the macro in zero-delay simulation"
-
-[[mutants.keep]]
-module = "rde_regfile_128x64"
-reason = "macro wrapper without logic; a mutant on its clock pins races the macro in zero-delay simulation"
-
-[[mutants.keep]]
-module = "rde_clock_gate"
-reason = "cell wrapper without logic; a mutant on the gated clock races its registers in zero-delay simulation"
+module = "rde_action_merge"
+reason = "tool: the mutant check writes the action-byte store back from Yosys as an 8-bit vector read at a negative base (A[$signed(B) +: 512]), which Verilator 5.046 places at bit 0 instead of at the byte offset, so with no mutant on every run fails on the action bytes"
