@@ -115,6 +115,8 @@ module rde_tb;
   int committed_version = 0;
   int sojourn_limit_per_pass = 0;
   longint max_sojourn = 0;
+  bit sojourn_watch = 1'b0;
+  longint sojourn_of[int unsigned];
   bit latency_tracking = 1'b0;
   longint latency_max = -1;
   longint latency_min = 1 << 30;
@@ -317,6 +319,8 @@ module rde_tb;
     sojourn = cycle - flight.accept_cycle;
     if (sojourn > max_sojourn)
       max_sojourn = sojourn;
+    if (sojourn_watch)
+      sojourn_of[tag] = sojourn;
     if (sojourn_limit_per_pass > 0 && sojourn > sojourn_limit_per_pass * passes + 64)
       fail($sformatf("packet %0d with %0d passes took %0d cycles", tag, passes, sojourn));
     if (latency_tracking && passes == 1 && flight.first_seen_cycle > 0) begin

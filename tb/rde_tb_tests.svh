@@ -299,6 +299,20 @@
       set_enable(1'b1);
     end
 
+    // a program read held by a long reset from any cycle of its request, served after it with the stored word
+    for (int offset = 0; offset < 40; offset++) begin
+      fork
+        check_read(program_address(rng.range(1, 5), rng.range(0, 7)));
+        begin
+          wait (cfg_req === 1'b1);
+          repeat (offset)
+            @(posedge clk);
+          core_reset_pulse(48);
+        end
+      join
+      set_enable(1'b1);
+    end
+
     // a reset right after the request rises, before the core can see it: served after the reset
     fork
       set_enable(1'b1);
@@ -742,6 +756,44 @@
     $display("rde_tb: %0d of %0d packets left at the pass limit", limited, departures);
   endtask
 
+  // a packet is never held back by younger ones, so its stay with a burst of younger one-pass packets behind it
+  // equals its stay alone, wherever the burst starts and whatever the packet's timestamp
+  task automatic check_older_first();
+    longint alone[int];
+    sink_mode = SINK_READY;
+    drain(10000);
+    sojourn_watch = 1'b1;
+    for (int passes = 2; passes <= 3; passes++) begin
+      packet_t older = new_packet(6'(passes), rng.header());
+      source_queue.push_back(older);
+      drain(1000);
+      alone[passes] = sojourn_of[older.meta[31:6]];
+    end
+    for (int trial = 0; trial < 32; trial++) begin
+      int start = 1 + trial % 16;
+      int passes = 2 + trial % 2;
+      int stamp_low = (5 * trial + 8 * (trial / 16)) % 16;
+      packet_t older;
+      while (arrivals % 16 != stamp_low) begin
+        source_queue.push_back(new_packet(6'd1, rng.header()));
+        wait_accepted(accepted_total + 1, 200);
+      end
+      drain(1000);
+      older = new_packet(6'(passes), rng.header());
+      source_queue.push_back(older);
+      wait_accepted(accepted_total + 1, 200);
+      wait_cycles(start);
+      repeat (8)
+        source_queue.push_back(new_packet(6'd1, rng.header()));
+      drain(1000);
+      if (sojourn_of[older.meta[31:6]] != alone[passes])
+        fail($sformatf("packet %0d with %0d passes stayed %0d cycles behind a burst starting %0d cycles after it, %0d alone",
+                       older.meta[31:6], passes, sojourn_of[older.meta[31:6]], start, alone[passes]));
+    end
+    sojourn_watch = 1'b0;
+    sojourn_of.delete();
+  endtask
+
   task automatic test_ready_lists();
     time_limit_ns = 200000.0;
     start_up();
@@ -772,7 +824,7 @@
         wait_cycles(rng.range(0, 30));
       end
     end
-    sink_mode = SINK_READY;
+    check_older_first();
     drain(10000);
     check_idle();
   endtask
