@@ -8,7 +8,7 @@ proc register_arrivals {clock corner} {
     if {[is_block $inst] || [get_property $inst is_clock_gate]} {
       continue
     }
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     set at [string first $head $text]
     if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
       dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2}]
@@ -26,7 +26,7 @@ proc sta_pin {iterm} {
 }
 
 proc pin_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     return [expr {($early + $late) / 2}]
   }
