@@ -299,8 +299,10 @@
       set_enable(1'b1);
     end
 
-    // a program read held by a long reset from any cycle of its request, served after it with the stored word
-    for (int offset = 0; offset < 40; offset++) begin
+    // a program read held by a long reset from any cycle of its request, served after it with the stored word.
+    // the sweep runs twice because the request reaches the core a cycle earlier or later as the two clocks drift.
+    for (int step = 0; step < 80; step++) begin
+      int offset = step % 40;
       fork
         check_read(program_address(rng.range(1, 5), rng.range(0, 7)));
         begin
