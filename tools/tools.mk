@@ -2,6 +2,8 @@ SYNTH = gatesyn
 EQUIV = eqcheck
 SIM = poppy
 PNR = laypnr
+# options of the place-and-route tool, sourced by the flow's settings
+PNR_HOOKS = tools/pnr_hooks.tcl
 OPENROAD = openroad
 
 LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
