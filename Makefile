@@ -79,3 +79,18 @@ ci:
 	$(MAKE) equiv-placed
 	$(MAKE) early-placed
 	$(MAKE) check-floorplan
+
+# the whole block: GDS and pictures, then every sign-off check and the project's own checks
+FINAL_NETLIST = $(PNR_DIR)/final.v
+FINAL_DEF = $(PNR_DIR)/final.def
+FINAL_SPEF = $(PNR_DIR)/12_route.spef
+SIGNOFF_DIR = build/signoff/rde
+
+.PHONY: all signoff
+all: final picture
+
+signoff: final
+	status=0; \
+	$(HELD_SCAN) signoff run signoff/rde.toml --out $(SIGNOFF_DIR) -j 6 || status=1; \
+	$(MAKE) checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) || status=1; \
+	exit $$status
