@@ -4,7 +4,7 @@ Design review
 Before design work the plan was checked against the requirements by working concrete cases through it step by step: ordinary operation, limits and mode changes, and the budgets for area, timing and power.
 Every finding below comes with its failing case, and the plan in the specification has been fixed for each.
 Findings R1 to R8 come from that review.
-Findings L1 to L7 were found later by reading the plan and the wrappers.
+Findings L1 to L7 were found later by reading the plan and the wrappers, and L8 to L10 while the testbench and the layout were built.
 Of these only L6 was seen in a simulation, of the reset synchronizer alone, which also showed the fixed synchronizer keeping the port closed.
 
 Testbench runs are named as in ``tb/``, and layout items by the flow stage or sign-off check that shows them.
@@ -99,13 +99,31 @@ Testbench runs are named as in ``tb/``, and layout items by the flow stage or si
        A simulation of ``rde_reset_sync`` alone showed the old port value for one cycle after such a pulse.
      - serious
      - The port gate is the release stage ANDed with NOT the logic reset, so it opens only at the edge at which the logic reset releases.
-     - Not yet covered by the testbench, whose reset pulses each span at least one clock edge.
-       It needs a ``core_reset`` and a ``cfg_reset`` case with a pulse shorter than one clock period during traffic.
+     - ``core_reset``, with pulses shorter than a clock period during traffic; with the old gate it fails on ``in_ready`` high while CONTROL.ENABLE is clear.
+       ``cfg_reset`` gives such pulses too, but with the port idle, so it would not show the old fault.
    * - L7
      - A core reset drops a program or table token between its slot and its memory.
        If the sequencer counted the request as served at the slot, the write would be acknowledged but never done.
      - serious
      - A request counts as served only when its token has reached its memory, and a dropped token is issued again after the reset.
      - ``core_reset``, with resets at random points of a pending program commit
+   * - L8
+     - An arrival is always younger than every parked packet, so the oldest-first pick issues it only while every ready list is empty.
+       The contexts in use therefore never exceed the passes in flight: the ``contexts`` run peaks at 3, no list holds more than two entries, the allocator never passes its first group of 16, the link register file is never read, and the admission limit of 256 never binds.
+     - minor
+     - None in the design, because the requirements fix both the oldest-first pick and the two 256-entry context banks.
+       The unit testbenches in ``tests/unit`` drive the allocator to all 256 contexts and the lists to 169 entries, which the ports cannot.
+       The five mutants that survive in this logic are listed in ``signoff/pending``.
+     - ``contexts`` (``peak_contexts_in_use``), and the unit testbenches of the pick, the allocator and the lists
+   * - L9
+     - Sign-off asks for a buffer at every port that switches, but the plan allows only hold buffers between an input pin and its flip-flop.
+     - minor
+     - Each port has one buffer, ahead of any hold buffers, and the input budgets of 470 ps and 3.5 ns include it.
+     - sign-off's electrical and slack checks at SS and FF
+   * - L10
+     - The plan counts 20 SRAM clock pins, but the ``fakeregfile_128x64`` has two (``rclk`` and ``wclk``), so 21 pins need leaf buffers.
+     - minor
+     - Each of the 21 pins has its own leaf buffer, placed within 2.3 um of it before the tree is built.
+     - the clock tree stage's macro clock-pin report, and sign-off's clocks check
 
-The review also worked through and found sound the timestamp wrap, the nine-pass limit with eight lists, admission against 256 contexts, bank steering of parks against resumes, context re-grant, the widths of the link entry and the state fields, the macro area (21,500 um2), the core outline (300 x 187 um at 52%), the SRAM power total (40.4 mW), the 8-cycle latency against 11, the one-cycle loops (estimated at 0.45 to 0.8 ns), and the reach of the ECO (no output flip-flop moves, and about 1,100 cells are estimated against 2,000 allowed).
+The review also worked through and found sound the timestamp wrap, the nine-pass limit with eight lists, bank steering of parks against resumes, context re-grant, the widths of the link entry and the state fields, the macro area (21,500 um2), the core outline (300 x 187 um at 52%), the SRAM power total (40.4 mW), the 8-cycle latency against 11, the one-cycle loops (estimated at 0.45 to 0.8 ns), and the reach of the ECO (no output flip-flop moves, and about 1,100 cells are estimated against 2,000 allowed).

@@ -688,6 +688,27 @@ module rde_tb;
       @(posedge cfg_clk);
   endtask
 
+  // pulses that span no clock edge of their domain
+  task automatic core_reset_glitch();
+    @(posedge clk);
+    #(period_ns * 0.2);
+    assert_core_reset();
+    #(period_ns * 0.5);
+    rst_n = 1'b1;
+    repeat (6)
+      @(posedge clk);
+  endtask
+
+  task automatic cfg_reset_glitch();
+    @(posedge cfg_clk);
+    #(cfg_period_ns * 0.2);
+    assert_cfg_reset();
+    #(cfg_period_ns * 0.5);
+    cfg_rst_n = 1'b1;
+    repeat (4)
+      @(posedge cfg_clk);
+  endtask
+
   task automatic start_up();
     for (int way = 0; way < TABLE_WAYS; way++)
       for (int index = 0; index < TABLE_ENTRIES; index++)

@@ -281,6 +281,15 @@
       revalidate_entries(2);
     end
 
+    // pulses shorter than a cycle, which the port gates must still cover
+    repeat (3) begin
+      wait_cycles(rng.range(60, 300));
+      core_reset_glitch();
+      check_idle();
+      set_enable(1'b1);
+      revalidate_entries(2);
+    end
+
     // a program commit pending at any point of its request
     repeat (4) begin
       word = random_program(6'd2, 1'b0, 6'd2, 1'b0);
@@ -500,6 +509,12 @@
       check_read(program_address(rng.range(1, 5), rng.range(0, 7)), 1'b1);
       if (departures == departed)
         fail("no packet left during a register-port reset");
+    end
+
+    // pulses shorter than a cfg_clk cycle
+    repeat (2) begin
+      cfg_reset_glitch();
+      check_read(program_address(rng.range(1, 5), rng.range(0, 7)), 1'b1);
     end
 
     // a reset at any point of a request
