@@ -74,7 +74,7 @@ CI_DIR = build/ci
 .PHONY: ci
 ci:
 	mkdir -p $(CI_DIR)
-	$(HELD_SCAN) signoff run signoff/rde.toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j 4
+	$(HELD_SCAN) signoff run signoff/rde.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j 4
 	$(MAKE) place
 	$(MAKE) equiv-placed
 	$(MAKE) early-placed
