@@ -85,12 +85,14 @@ FINAL_NETLIST = $(PNR_DIR)/final.v
 FINAL_DEF = $(PNR_DIR)/final.def
 FINAL_SPEF = $(PNR_DIR)/12_route.spef
 SIGNOFF_DIR = build/signoff/rde
+# --record after a change that moves the main figures, to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: all signoff
 all: final picture
 
 signoff: final
 	status=0; \
-	$(HELD_SCAN) signoff run signoff/rde.toml --out $(SIGNOFF_DIR) -j 6 || status=1; \
+	$(HELD_SCAN) signoff run signoff/rde.toml --out $(SIGNOFF_DIR) -j 6 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) || status=1; \
 	exit $$status

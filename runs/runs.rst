@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is a run of the flow or of the sign-off command that decided something; its record is the file named in the last column.
+Slacks are at the slow corner for setup and the fast corner for hold, in ps.
+Area is the standard-cell area without the 20 macros (21,500 um2).
+A dash is a figure that the run did not reach: the tree with the SRAM clock pins hung after it was stopped at 59 to 87 ps of skew, before any timing.
+
+==========================  =========  ================  ======  =====  ======  ========  =====  ===========  ==========================
+Run                         KEY_BYTES  Stage reached     WNS     TNS    Hold    Overflow  DRC    Area (um2)   Record
+==========================  =========  ================  ======  =====  ======  ========  =====  ===========  ==========================
+trial synthesis 12 to 16    12 to 16   synthesis         +4      0                                7,574        01_trial_synthesis.rst
+first placement             16         detailed place    +112.4  0      -10.1   70 edges          9,414        02_first_placement.rst
+SRAM pins after the tree    16         clock tree        \-      \-     \-      \-        \-     \-           03_clock_tree.rst
+leaf buffers before tree    16         clock tree        +67     0      -11                                    03_clock_tree.rst
+first route                 16         detailed route    +82     0      +4.4    0         7                    04_first_route.rst
+route, pins off stripes     15         GDS               +89.3   0      +4.5    0         0                    04_first_route.rst
+whole sign-off 1            15         sign-off          +98     0      +3.9    0                              05_signoff_1.rst
+==========================  =========  ================  ======  =====  ======  ========  =====  ===========  ==========================
