@@ -288,8 +288,9 @@ both (shift)   100 MHz     10 ns         scan shift
 
 The core clock tree is rooted at the ``clk`` pin on the south edge.
 The SRAM clock pins are sinks of the register tree.
-Each is fed by its own leaf buffer, placed in the macro's channel within about 20 um of the pin, so that its slew stays under the kit's 60 ps limit and the macros are balanced with the flip-flops.
-Registers on port paths (west, east and south) must be clocked within 30 ps of the mean clock arrival, and the tree balances them for it.
+There are 21 of them, because the link register file has a read and a write clock.
+Each is fed by its own leaf buffer, placed in the macro's channel within about 20 um of the pin before the tree is built, so that its slew stays under the kit's 60 ps limit and the tree balances it like a flip-flop.
+Registers on port paths (west, east and south) must be clocked within 5% of the period (58.8 ps) or 30 ps of the mean clock arrival, whichever is larger, and the tree balances them for it.
 ``cfg_clk`` has its own small tree in the south.
 
 Every reset asserts asynchronously and is released through ``rde_reset_sync``.
@@ -323,8 +324,9 @@ Test
 ----
 
 Scan flip-flops are swapped in after the floorplan and stitched by location after the first global placement, into 32 chains.
+After the clock tree is built, each chain is re-ordered by clock leaf net, with the same flip-flops and the same ends, so that fewer chain hops cross between leaves and need hold buffers.
 Chains 0 to 30 hold the ``clk`` domain, balanced to within one flip-flop, and chain 31 holds the ``cfg_clk`` domain.
-With the planned 13,800 flip-flops (an estimate) a core chain is about 445 long, which shifts in 4.5 us at 100 MHz.
+With the 15,209 flip-flops of the synthesized netlist, a core chain is 486 long, which shifts in 4.9 us at 100 MHz.
 No chain ends on a synchronizer's first stage, and the reset synchronizers are the only unscanned flip-flops.
 The kit's scan flip-flop has only an inverted output, so the chains invert, and a shift test must expect it.
 
@@ -344,9 +346,10 @@ The core is a rectangle 1.6 times as wide (west to east) as it is high, at 52% s
 The plan's cell estimate is 7,700 um2 (about 13,800 scan flip-flops and 27,000 logic cells).
 With the 21,500 um2 of macros, 52% gives a core of about 56,000 um2, or 300 x 187 um.
 These are estimates, and the floorplan script computes the outline from the synthesized netlist's own areas.
+The first synthesis at ``KEY_BYTES`` = 15 gave 7,574 um2 of cells, and the core is 298.944 x 186.840 um (55,855 um2) at 52.07%.
 
 The width agrees with the north macro row.
-Twelve 256x128 macros (200.6 um) and seven 7 um pin channels take about 250 um, which is the core width less a 25 um strip at each edge.
+Twelve 256x128 macros (200.6 um) and their pin channels take 235.6 um, so the macro-free strip at each of the west and east edges is 31.65 um at the real outline, more than the planned 25 um.
 
 Macro placement
 ^^^^^^^^^^^^^^^
@@ -428,7 +431,7 @@ clock crossings, reset assertion    max delay       1.176 ns         no hold che
 ==================================  ==============  ===============  ======================================
 
 The west and east port registers sit at their edges, so that the ECO budgets close on the base placement.
-Only hold buffers may stand between an input pin and its flip-flop, and these registers count as port registers for the 30 ps skew rule.
+Only one port buffer and hold buffers may stand between an input pin and its flip-flop, and these registers count as port registers for the skew rule.
 
 ECO revision
 ------------
