@@ -89,7 +89,7 @@ SIGNOFF_DIR = build/signoff/rde
 SIGNOFF_FLAGS ?=
 
 .PHONY: all signoff
-all: final picture
+all: final picture views
 
 signoff: final
 	status=0; \

@@ -46,7 +46,7 @@ Open:
 - mutants: 25 of 30 caught against 26. The five survivors lie in logic that the oldest-first pick keeps out of reach of the ports (design review L8); the action merge is kept out of the draw because the mutant flow writes its byte store back in a form that the simulator misplaces (`signoff/rde.toml`, `signoff/pending`).
 - record: `runs/signoff.csv` is written by a whole run with `--record`, which had not finished at this commit.
 - the project's own checks (scan shift through every chain, four-state reset, targets) have run on the placed netlist; on the final netlist they run as part of `make signoff`.
-- the hand-off views (LEF abstract, Liberty by corner, SPEF, SDC by mode, pin order) and the I/O ECO revision are not built yet.
+- the I/O ECO revision is not built yet. The hand-off views of the base are built by `make views` and checked for form only (pins, arcs, corner order), not against flat timing; their Liberty is written with `scan_en` timed as an input.
 - the plan's 256 contexts can never fill through the ports (design review L8), so the `contexts` run reaches 3, and the allocator and lists are tested to full only by the unit testbenches in `tests/unit`.
 
 ## Building and testing
