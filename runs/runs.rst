@@ -15,5 +15,6 @@ SRAM pins after the tree    16         clock tree        \-      \-     \-      
 leaf buffers before tree    16         clock tree        +67     0      -11                                    03_clock_tree.rst
 first route                 16         detailed route    +82     0      +4.4    0         7                    04_first_route.rst
 route, pins off stripes     15         GDS               +89.3   0      +4.5    0         0                    04_first_route.rst
-whole sign-off 1            15         sign-off          +98     0      +3.9    0                              05_signoff_1.rst
+whole sign-off 1            15         sign-off          +98     0      +3.9    0         0      9,454        05_signoff_1.rst
+whole sign-off, clean       15         sign-off          +98     0      +3.9    0         0      9,454        06_signoff_clean.rst
 ==========================  =========  ================  ======  =====  ======  ========  =====  ===========  ==========================

@@ -10,7 +10,7 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Targets and results
 
-Figures come from the first whole sign-off run (`runs/05_signoff_1.rst`) on the layout built by the flow at commit 190a662 from the RTL of commit 2ea3972, and from the testbench runs of the same sign-off.
+Figures come from the whole sign-off run of `make signoff` in a clean checkout of commit fd35160 (`runs/06_signoff_clean.rst`), which rebuilt the layout from the RTL of commit 2ea3972, and from the testbench runs and the project's own checks of the same run.
 Every figure that rests on an SRAM macro (its timing view is typical-only, and its power is the specification's assumed full-rate figure) is an estimate.
 
 | Target | Specification | Measured | Source |
@@ -20,7 +20,7 @@ Every figure that rests on an SRAM macro (its timing view is typical-only, and i
 | Register port clock | 100 MHz, asynchronous, 3.5 ns port budgets | met; crossings bounded by 1.176 ns | sign-off slack, sdc, crossings |
 | Scan shift | 100 MHz, 32 chains | setup +916 ps at SS; 31 chains of 486 flops and one of 137 | sign-off slack (shift), floorplan check |
 | West / east port budgets | 470 ps in and out | met | sign-off slack and sdc |
-| Port register skew | within 5% of the period or 30 ps of the mean | 12.8 ps | sign-off clocks |
+| Port register skew | within 5% of the period or 30 ps of the mean | 12.8 ps (12.2 ps by the project's check) | sign-off clocks, targets check |
 | SRAM clock-pin slew | under 60 ps at TT | 37.9 ps | sign-off clocks |
 | Latency, one pass, idle | at most 11 cycles | 8 cycles | `latency` run |
 | Throughput | one pass per cycle (99.5%) | 100.02% (one to five passes), 100.00% (one pass) | `workload` run |
@@ -28,24 +28,23 @@ Every figure that rests on an SRAM macro (its timing view is typical-only, and i
 | Starting utilization | 52% | 52.07% | floorplan check |
 | Signal layers | M1 to M7 | no signal wire above M7 | sign-off routing, floorplan check |
 | Static IR drop | 3% per rail | 1.71% VDD, 1.66% VSS | sign-off ir |
-| SLVT share | at most 32% of cells | 0.01% (7 of 54,935) | final netlist |
+| SLVT share | at most 32% of cells | 0.01% (7 of 54,935) | targets check |
 | Standard cells | about 50,000 | 48,058 synthesized, 54,935 placed | sign-off size, placement |
 | SRAM macros | 20 | 20 | sign-off macros |
 | DRC and LVS | no class beyond a stock block's | 0 markers beyond stock rules; LVS clean | sign-off drc, lvs |
 
 ## Status
 
-The base revision is not signed off: the whole sign-off run gave SIGNOFF FAIL with 27 checks passed.
+The base revision is not signed off: the whole sign-off run gave SIGNOFF OPEN, with 27 checks passed and the mutant score open in `signoff/pending`. The project's own checks (scan shift through all 32 chains, four-state reset, 12 targets) pass on the final netlist.
 
 Closed:
+- the whole sign-off from a clean checkout with `make signoff`, and `runs/signoff.csv` recorded from it;
 - specification, interface, design review (R1 to R8, L1 to L10), reference model, RTL and the self-checking testbench, with coverage of 98.4% of lines and 96.7% of branches;
 - synthesis, equivalence of the synthesized and placed netlists with the RTL, and the layout flow to GDS, with every timing, clock, electrical, grid, IR, routing, DRC and LVS check of the sign-off passed;
 - the RTL is frozen at commit 2ea3972 (`KEY_BYTES` = 15, 48,058 synthesized cells and 7,574 um2 of cell area, core and die 298.944 x 186.840 um or 55,855 um2); after freeze an RTL change needs a reason from a report, a review or a failing test.
 
 Open:
 - mutants: 25 of 30 caught against 26. The five survivors lie in logic that the oldest-first pick keeps out of reach of the ports (design review L8); the action merge is kept out of the draw because the mutant flow writes its byte store back in a form that the simulator misplaces (`signoff/rde.toml`, `signoff/pending`).
-- record: `runs/signoff.csv` is written by a whole run with `--record`, which had not finished at this commit.
-- the project's own checks (scan shift through every chain, four-state reset, targets) have run on the placed netlist; on the final netlist they run as part of `make signoff`.
 - the I/O ECO revision is not built yet. The hand-off views of the base are built by `make views` and checked for form only (pins, arcs, corner order), not against flat timing; their Liberty is written with `scan_en` timed as an input.
 - the plan's 256 contexts can never fill through the ports (design review L8), so the `contexts` run reaches 3, and the allocator and lists are tested to full only by the unit testbenches in `tests/unit`.
 
