@@ -78,3 +78,7 @@ min = 99.5
 [[goal]]
 figure = "bench_single_pass_latency_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 55855
