@@ -1,5 +1,7 @@
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
+-include flow/picture.mk
 -include scripts/checks.mk
 
 SHELL = /bin/bash
