@@ -3,6 +3,8 @@ include tools/tools.mk
 -include flow/views.mk
 -include flow/picture.mk
 -include scripts/checks.mk
+-include tests/unit/unit.mk
+-include eco/eco.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL := all
