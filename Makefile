@@ -87,7 +87,7 @@ ci:
 # the whole block: GDS and pictures, then every sign-off check and the project's own checks
 FINAL_NETLIST = $(PNR_DIR)/final.v
 FINAL_DEF = $(PNR_DIR)/final.def
-FINAL_SPEF = $(PNR_DIR)/12_route.spef
+FINAL_SPEF = $(PNR_DIR)/final.spef
 SIGNOFF_DIR = build/signoff/rde
 # --record after a change that moves the main figures, to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=

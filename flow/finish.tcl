@@ -1,5 +1,5 @@
 source flow/settings.tcl
-read_db $build_dir/12_route.odb
+read_db $build_dir/12_hold.odb
 
 # filler in every gap of the rows, around the taps
 filler_placement $filler_cells
@@ -41,3 +41,6 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [list $tap_master {*}$filler_cells] $build_dir/final.v
 write_verilog -include_pwr_gnd $build_dir/final_physical.v
+
+# fill adds no signal wires, so the parasitics of the repaired routing stand
+file copy -force $build_dir/12_hold.spef $build_dir/final.spef

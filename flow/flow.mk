@@ -26,7 +26,7 @@ ROUTE_THREADS ?= 8
 floorplan: $(PNR_DIR)/5_power.odb
 place: $(PNR_DIR)/placed.def
 cts: $(PNR_DIR)/10_cts.odb
-route: $(PNR_DIR)/12_route.odb
+route: $(PNR_DIR)/12_hold.odb
 final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 
 $(PNR_DIR)/1_setup.odb: flow/setup.tcl flow/libraries.tcl $(PNR_COMMON) $(RDE_NETLIST) $(RDE_SDC)
@@ -69,7 +69,10 @@ $(PNR_DIR)/11_global_route.odb: $(PNR_DIR)/10_cts.odb flow/global_route.tcl $(PN
 $(PNR_DIR)/12_route.odb: $(PNR_DIR)/11_global_route.odb flow/detail_route.tcl $(PNR_COMMON) $(PNR_CORNERS)
 	$(PNR) -exit -no_init -threads $(ROUTE_THREADS) -log $(PNR_DIR)/12_route.log flow/detail_route.tcl
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_physical.v &: $(PNR_DIR)/12_route.odb flow/finish.tcl $(PNR_COMMON)
+$(PNR_DIR)/12_hold.odb $(PNR_DIR)/12_hold.spef &: $(PNR_DIR)/12_route.odb flow/route_hold.tcl $(PNR_COMMON) $(PNR_CORNERS)
+	$(PNR) -exit -no_init -threads $(ROUTE_THREADS) -log $(PNR_DIR)/12_hold.log flow/route_hold.tcl
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_physical.v $(PNR_DIR)/final.spef &: $(PNR_DIR)/12_hold.odb $(PNR_DIR)/12_hold.spef flow/finish.tcl $(PNR_COMMON)
 	$(PNR_RUN) -log $(PNR_DIR)/13_finish.log flow/finish.tcl
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/merge_gds.py flow/settings.tcl
