@@ -42,6 +42,12 @@ module rde_tb;
   localparam bit [5:0] PC_BRANCH = 6'd12;
   localparam bit [5:0] PC_HIT_LOOP = 6'd13;
 
+  // shortest spacings in edges, from the pipeline: accept to first pick, pick to the next pick of the
+  // same packet, and pick to the transfer at the east pins
+  localparam int FIRST_ISSUE = 1;
+  localparam int PASS_LOOP = 9;
+  localparam int ISSUE_TO_DEPARTURE = 8;
+
   // ports
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -330,8 +336,12 @@ module rde_tb;
       if (latency < latency_min)
         latency_min = latency;
     end
-    if (cycle > window_from && cycle <= window_to)
-      window_passes += passes;
+    for (int pass = 1; pass <= passes; pass++) begin
+      longint earliest = flight.accept_cycle + FIRST_ISSUE + PASS_LOOP * (pass - 1);
+      longint latest = cycle - ISSUE_TO_DEPARTURE - PASS_LOOP * (passes - pass);
+      if (earliest > window_from && latest <= window_to)
+        window_passes++;
+    end
   endtask
 
   task automatic note_first_seen(bit [31:0] meta);
@@ -950,14 +960,15 @@ module rde_tb;
     $finish;
   endtask
 
-  // a pass rate over a window of cycles, counted from the passes of the packets that left in it
+  // a pass rate over the edges after window_from up to window_to. a packet's passes are only known when it
+  // leaves, so a pass is counted only if every edge that could have issued it lies in the window, and the
+  // count waits for the packets that leave up to nine pass loops after the window closes.
   task automatic measure_rate(int length, output real rate);
     window_passes = 0;
     window_from = cycle;
     window_to = cycle + length;
-    while (cycle < window_to)
+    while (cycle <= window_to + ISSUE_TO_DEPARTURE + PASS_LOOP * (PASS_LIMIT - 1))
       @(posedge clk);
-    @(posedge clk);
     rate = 100.0 * window_passes / length;
   endtask
 
