@@ -21,6 +21,9 @@ EQUIV_RUN = tools/equiv.sh
 # simulation: SOURCES.. PLUSARGS..
 SIM_RUN = $(SIM) sim --top $(BENCH_TOP) --seed 1
 
+# unit simulation: TOP SOURCES..
+SIM_UNIT = $(SIM) sim --seed 1 --top
+
 # netlist simulation from X with the cells' functions and no delays, top in NETLIST_TOP
 SIM_NETLIST = $(SIM) sim --top $(NETLIST_TOP) -nospecify --seed 1
 
