@@ -1,9 +1,18 @@
-.PHONY: picture
+.PHONY: picture picture-eco
+
+ECO_DIR ?= build/eco
 
 picture: doc/images/rde_placed.png doc/images/rde_routed.png
+picture-eco: doc/images/rde_eco_routed.png
 
 doc/images/rde_placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/picture.tcl
 
-doc/images/rde_routed.png: $(PNR_DIR)/final.def flow/routed_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/routed_picture.tcl
+# routed layout picture: DEF, PNG
+define routed_picture
+$(2): $(1) flow/layout_picture.py flow/settings.tcl
+	$$(KLAYOUT) -zz -rd def_file=$(1) -rd picture_file=$(2) -rd settings_file=flow/settings.tcl -r flow/layout_picture.py
+endef
+
+$(eval $(call routed_picture,$(PNR_DIR)/final.def,doc/images/rde_routed.png))
+$(eval $(call routed_picture,$(ECO_DIR)/final.def,doc/images/rde_eco_routed.png))

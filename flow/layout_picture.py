@@ -1,0 +1,234 @@
+"""Draws a routed DEF as a PNG picture (klayout -zz -rd def_file= -rd picture_file= -rd settings_file=)."""
+
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+PICTURE_WIDTH = 1000
+MARGIN = 26.0
+TEXT_HEIGHT = 5.0
+SPECIAL_DATATYPE = 100
+VIA_DATATYPE = 101
+
+ROUTING_COLORS = {
+    "M2": 0x5b9bd5,
+    "M3": 0xd9534f,
+    "M4": 0x3aa66a,
+    "M5": 0xd99a2b,
+    "M6": 0x8e63c9,
+    "M7": 0x1f9aa6,
+}
+FILL_COLOR = 0xf1eee6
+CELL_COLOR = 0xc7b488
+MACRO_COLOR = 0x4a5260
+MACRO_FRAME = 0x1e2228
+DIE_COLOR = 0x303030
+TEXT_COLOR = 0x202020
+LINK_COLORS = {"west": 0xe8541c, "east": 0x1c64e8}
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"set\s+(\w+)\s+\{?([^{}]*)\}?\s*$", line.strip())
+            if match:
+                settings[match.group(1)] = match.group(2).split()
+    return settings
+
+
+def fail(message):
+    # klayout swallows the text of sys.exit, so it is printed first
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
+def read_sizes(lef_files):
+    sizes = {}
+    for path in lef_files:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) == 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and words[:1] == ["SIZE"]:
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif name and words == ["END", name]:
+                    name = None
+    return sizes
+
+
+def text_shape(string, dbu, height, rotation, anchor):
+    generator = db.TextGenerator.default_generator()
+    region = generator.text(string, dbu, height / generator.dheight())
+    box = region.bbox()
+    centre = db.ICplxTrans(1.0, 0, False, -box.center().x, -box.center().y)
+    placed = db.ICplxTrans(1.0, rotation, False, round(anchor.x / dbu), round(anchor.y / dbu))
+    return region.transformed(placed * centre)
+
+
+def main():
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+    settings = read_settings(settings_file)
+    low_layer, high_layer = [int(name[1:]) for name in settings["signal_layers"][0].split("-")]
+    routing_layers = [f"M{number}" for number in range(low_layer, high_layer + 1)]
+
+    # DEF with its routing, pins and die area, but no cell internals
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+    lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in settings["cell_vts"]]
+    lef_files += [os.path.join(platform, "lef", f"{macro}.lef") for macro in settings["macro_masters"]]
+    config.lef_files = lef_files
+    config.read_lef_with_def = False
+    config.produce_cell_outlines = True
+    config.cell_outline_layer = "OUTLINE"
+    config.produce_obstructions = False
+    config.produce_lef_pins = False
+    config.produce_via_geometry = True
+    config.via_geometry_datatype = VIA_DATATYPE
+    config.produce_special_routing = True
+    config.special_routing_datatype = SPECIAL_DATATYPE
+    config.produce_pins = True
+    config.produce_labels = True
+    config.produce_net_names = True
+
+    layout = db.Layout()
+    layout.read(def_file, options)
+    top = layout.top_cell()
+    dbu = layout.dbu
+
+    def find_layer(name, datatype):
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if name in info.name.split(";") and info.datatype == datatype:
+                return index
+        return None
+
+    # cell outlines from the LEF sizes: macros, logic cells and fillers apart
+    sizes = read_sizes(lef_files)
+    macro_layer = layout.layer(db.LayerInfo("MACRO"))
+    cell_layer = layout.layer(db.LayerInfo("STDCELL"))
+    fill_layer = layout.layer(db.LayerInfo("FILL"))
+    macros = set(settings["macro_masters"])
+    filler = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+    for cell in layout.each_cell():
+        if cell.name not in sizes:
+            continue
+        if cell.name in macros:
+            target = macro_layer
+        elif filler.match(cell.name):
+            target = fill_layer
+        else:
+            target = cell_layer
+        width, height = sizes[cell.name]
+        cell.shapes(target).insert(db.DBox(0, 0, width, height))
+    macro_count = sum(instance.size() for instance in top.each_inst() if instance.cell.name in macros)
+    if macro_count == 0:
+        fail(f"picture: no macro of {sorted(macros)} in {def_file}")
+
+    outline = find_layer("OUTLINE", 0)
+    die = top.bbox_per_layer(outline) if outline is not None else db.Box()
+    if die.empty():
+        fail(f"picture: {def_file} has no die area")
+    die = die.to_dtype(dbu)
+    die_layer = layout.layer(db.LayerInfo("DIE"))
+    top.shapes(die_layer).insert(die)
+
+    # supply nets, whose pins stay out of the link spans
+    supplies = set()
+    for index in layout.layer_indexes():
+        if layout.get_info(index).datatype == SPECIAL_DATATYPE:
+            for shape in top.shapes(index).each():
+                if shape.property(1) is not None:
+                    supplies.add(shape.property(1))
+
+    # link pins: the signal pins on the west and east edges
+    spans = {"west": [], "east": []}
+    for index in layout.layer_indexes():
+        if not layout.get_info(index).name.endswith(".LABEL"):
+            continue
+        for shape in top.shapes(index).each(db.Shapes.STexts):
+            text = shape.dtext
+            if text.string in supplies:
+                continue
+            if abs(text.x - die.left) < 1.0:
+                spans["west"].append(text.y)
+            elif abs(die.right - text.x) < 1.0:
+                spans["east"].append(text.y)
+
+    # a bar beside each edge over its pin span, labelled along the bar
+    link_layers = {}
+    for side, positions in spans.items():
+        if not positions:
+            fail(f"picture: no signal pin on the {side} edge of {def_file}")
+        low = min(positions)
+        high = max(positions)
+        share_low = (low - die.bottom) / die.height() * 100
+        share_high = (high - die.bottom) / die.height() * 100
+        link_layers[side] = layout.layer(db.LayerInfo(f"{side.upper()}_LINK"))
+        if side == "west":
+            bar = db.DBox(die.left - 4.0, low, die.left - 1.0, high)
+            anchor = db.DPoint(bar.left - 2.0 - TEXT_HEIGHT / 2, (low + high) / 2)
+        else:
+            bar = db.DBox(die.right + 1.0, low, die.right + 4.0, high)
+            anchor = db.DPoint(bar.right + 2.0 + TEXT_HEIGHT / 2, (low + high) / 2)
+        top.shapes(link_layers[side]).insert(bar)
+        top.shapes(link_layers[side]).insert(text_shape(f"{side} link", dbu, TEXT_HEIGHT, 90, anchor))
+        print(f"picture: {side} link, {len(positions)} pins from {low:.2f} to {high:.2f} um ({share_low:.1f} to {share_high:.1f}% of the edge)")
+
+    # legend under the die, with a solid key for each routing layer
+    text_layer = layout.layer(db.LayerInfo("TEXT"))
+    keys = {name: layout.layer(db.LayerInfo(f"KEY_{name}")) for name in routing_layers}
+    legend = [("standard cells", cell_layer), ("macros", macro_layer)] + list(keys.items())
+    x = die.left
+    y = die.bottom - 4.0 - TEXT_HEIGHT / 2
+    for name, index in legend:
+        top.shapes(index).insert(db.DBox(x, y - TEXT_HEIGHT / 2, x + TEXT_HEIGHT, y + TEXT_HEIGHT / 2))
+        words = text_shape(name, dbu, TEXT_HEIGHT * 0.8, 0, db.DPoint(0, 0))
+        width = words.bbox().width() * dbu
+        top.shapes(text_layer).insert(words.moved(round((x + TEXT_HEIGHT * 1.5 + width / 2) / dbu), round(y / dbu)))
+        x += TEXT_HEIGHT * 1.5 + width + 3 * TEXT_HEIGHT
+
+    # styles, bottom to top: cells, routing, macros in a see-through stipple, die edge, links
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("ghost-cells-visible", "false")
+    view.set_config("inst-visible", "false")
+    view.set_config("text-visible", "false")
+    cellview = view.show_layout(layout, False)
+    view.clear_layers()
+    styles = [(fill_layer, FILL_COLOR, FILL_COLOR, 0), (cell_layer, CELL_COLOR, CELL_COLOR, 0)]
+    for name in routing_layers:
+        wires = find_layer(name, 0)
+        if wires is None:
+            fail(f"picture: no {name} routing in {def_file}")
+        styles.append((wires, ROUTING_COLORS[name], ROUTING_COLORS[name], 1))
+    styles += [(macro_layer, MACRO_COLOR, MACRO_FRAME, 2), (die_layer, DIE_COLOR, DIE_COLOR, 1)]
+    styles += [(link_layers[side], LINK_COLORS[side], LINK_COLORS[side], 0) for side in link_layers]
+    styles += [(keys[name], ROUTING_COLORS[name], ROUTING_COLORS[name], 0) for name in routing_layers]
+    styles += [(text_layer, TEXT_COLOR, TEXT_COLOR, 0)]
+    for index, fill, frame, stipple in styles:
+        info = layout.get_info(index)
+        node = lay.LayerPropertiesNode()
+        node.source = f"{info.name}@{cellview + 1}" if info.layer < 0 else f"{info.layer}/{info.datatype}@{cellview + 1}"
+        node.fill_color = fill
+        node.frame_color = frame
+        node.dither_pattern = stipple
+        view.insert_layer(view.end_layers(), node)
+    view.max_hier()
+
+    # Three samples a pixel with lines one sample wide, so that the dense
+    # routing of the core does not cover the cells and macros below it.
+    area = die.enlarged(MARGIN, MARGIN * die.height() / die.width())
+    height = round(PICTURE_WIDTH * area.height() / area.width())
+    view.save_image_with_options(picture_file, PICTURE_WIDTH, height, 1, 3, 0, area, False)
+    print(f"picture: {macro_count} macros, {PICTURE_WIDTH} x {height} pixels, written to {picture_file}")
+
+
+main()
