@@ -44,3 +44,4 @@ write_verilog -include_pwr_gnd $build_dir/final_physical.v
 
 # fill adds no signal wires, so the parasitics of the repaired routing stand
 file copy -force $build_dir/12_hold.spef $build_dir/final.spef
+file mtime $build_dir/final.spef [clock seconds]
