@@ -71,7 +71,7 @@ bench:
 	done < $(SYN_DIR)/bench/runs.txt; \
 	exit $$status
 
-# continuous integration: function, the flow through placement, equivalence of the placed
+# continuous integration: function, the unit testbenches, the flow through placement, equivalence of the placed
 # netlist, constraints on the placed design, and the floorplan and scan targets
 CI_DIR = build/ci
 
@@ -79,6 +79,7 @@ CI_DIR = build/ci
 ci:
 	mkdir -p $(CI_DIR)
 	$(HELD_SCAN) signoff run signoff/rde.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j 4
+	$(MAKE) unit
 	$(MAKE) place
 	$(MAKE) equiv-placed
 	$(MAKE) early-placed
