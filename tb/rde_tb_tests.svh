@@ -737,10 +737,66 @@
         polling = 1'b0;
       end
     join
-    $display("FIGURE peak_contexts_in_use %0d", status_peak);
     sink_mode = SINK_READY;
     drain(20000);
+    stall_fill();
+    slot_fill();
+    $display("FIGURE peak_contexts_in_use %0d", status_peak);
     check_idle();
+  endtask
+
+  // a stalled sink parks packets only once the egress holds every credit, so up to ten one-pass packets go
+  // ahead of nine-pass ones and the stall is held until the engine settles. every other round ends in a
+  // core reset with those contexts in use.
+  task automatic stall_fill();
+    for (int lead = 0; lead <= 10; lead++) begin
+      sink_mode = SINK_STALL;
+      repeat (lead)
+        source_queue.push_back(packet_for(6'd1, 0));
+      repeat (12)
+        source_queue.push_back(packet_for(PC_LOOP, 40));
+      wait_cycles(150);
+      check_read(STATUS);
+      if (lead % 2 == 1) begin
+        core_reset_pulse(rng.range(1, 6));
+        check_idle();
+        set_enable(1'b1);
+        revalidate_entries(4);
+      end
+      sink_mode = SINK_READY;
+      drain(5000);
+    end
+  endtask
+
+  // a register-port commit takes the slot of a pass, so a park in that cycle joins its list with no pop.
+  // commits of one unchanged entry, one slot each, run back to back while multi-pass packets circulate
+  // and the sink is stalled and released around them.
+  task automatic slot_fill();
+    bit running = 1'b1;
+    int way;
+    int index;
+    entry_record_t entry;
+    pick_reserved(way, index);
+    entry = model.entry_now(way, index);
+    feed_range(2, 9);
+    feed_pcs.push_back(PC_LOOP);
+    feed_on = 1'b1;
+    fork
+      begin
+        repeat (80)
+          load_entry(way, index, entry.key, entry.action, 1'b1);
+        running = 1'b0;
+      end
+      while (running) begin
+        sink_mode = SINK_STALL;
+        wait_cycles(rng.range(5, 80));
+        sink_mode = SINK_READY;
+        wait_cycles(rng.range(5, 80));
+      end
+    join
+    sink_mode = SINK_READY;
+    drain(10000);
+    check_read(entry_address(way, index, 5));
   endtask
 
   task automatic test_pass_limit();
