@@ -113,8 +113,8 @@ Testbench runs are named as in ``tb/``, and layout items by the flow stage or si
      - minor
      - None in the design, because the requirements fix both the oldest-first pick and the two 256-entry context banks.
        The unit testbenches in ``tests/unit`` drive the allocator to all 256 contexts and the lists to 169 entries, which the ports cannot.
-       The five mutants that survive in this logic are listed in ``signoff/pending``.
-     - ``contexts`` (``peak_contexts_in_use``), and the unit testbenches of the pick, the allocator and the lists
+       The five mutants that survive in this logic are listed in ``signoff/pending``, and ``runs/07_mutants.rst`` shows from the specification why no port sequence reaches them.
+     - ``contexts`` (``peak_contexts_in_use``), also with stalls that fill the egress ahead of nine-pass packets, core resets with contexts in use and back-to-back register-port slots, and ``make unit`` for the pick, the allocator and the lists
    * - L9
      - Sign-off asks for a buffer at every port that switches, but the plan allows only hold buffers between an input pin and its flip-flop.
      - minor
