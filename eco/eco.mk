@@ -8,7 +8,7 @@ ECO_COMMON = eco/settings.tcl eco/procs.tcl flow/load_corners.tcl flow/corners.t
   $(PNR_COMMON) $(ECO_SDC) sdc/rde_func.sdc
 ECO_REPORTS = $(ECO_DIR)/final_func_slack.rpt $(ECO_DIR)/final_shift_slack.rpt
 
-.PHONY: eco eco-check eco-signoff
+.PHONY: eco eco-check eco-equiv eco-signoff
 
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/rde_pins.txt $(ECO_REPORTS) eco-check
 
@@ -58,3 +58,7 @@ eco-check: $(ECO_DIR)/final.def $(PNR_DIR)/final.def $(ECO_DIR)/final_func.sdc s
 
 eco-signoff: eco
 	$(HELD_SCAN) signoff run signoff/rde_eco.toml --out $(ECO_SIGNOFF_DIR) -j 4
+
+# equivalence of the ECO netlist with the RTL, chains stitched
+eco-equiv: $(ECO_DIR)/final.v
+	$(EQUIV_RUN) $(ECO_DIR)/final.v $(SYN_DIR)/stages $(ECO_DIR)/equiv scan $(RTL_FILES)
