@@ -22,7 +22,7 @@ Testbench runs are named as in ``tb/``, and layout items by the flow stage or si
      - With ``out_ready`` high and back-to-back one-pass packets, a credit taken by the pick before edge 1 returns only after the transfer at edge 9.
        Credits sized to the 7 or 8 passes between issue and egress give 8 passes in 9 or 10 cycles (89% or 80%, against 99.5%), and less with each wire stage.
      - serious
-     - Credits and egress places cover the whole 10-cycle loop, plus one for every wire stage and every register on the credit return.
+     - Credits and egress places cover the whole loop, 9 cycles in the RTL, plus one for every wire stage and every register on the credit return; the tenth place is spare.
      - ``workload`` (``pass_rate_pct``), with back-to-back one-pass packets and with a mix of up to five passes
    * - R2
      - A read is served and ``cfg_ack`` is high while ``cfg_req`` is still high, and a core reset clears the core's acknowledge level.

@@ -159,16 +159,15 @@ The credit loop is counted on the pipeline table below, with ``out_ready`` held 
 
 - the pick takes a credit in the cycle that ends at edge 1;
 - the finished pass enters the output register at edge 8, and ``out_valid`` shows it;
-- the transfer happens at edge 9;
-- the credit crosses the band back to the dispatcher in a return register at edge 10;
-- the first pick that can use that credit ends at edge 11.
+- the transfer happens at edge 9, and the egress registers ``out_valid`` and ``out_ready`` at that edge as the credit return;
+- the first pick that can use that credit ends at edge 10.
 
-The loop is thus 10 cycles long, or 9 without the return register.
-One pass per cycle needs a credit for every cycle of the loop, so the egress must hold at least 10 packets, the output register included.
+The loop is thus 9 cycles long.
+One pass per cycle needs a credit for every cycle of the loop, so the egress must hold at least 9 packets, the output register included.
 Every wire stage added on the path from the pick to the egress, and every register added on the credit return, lengthens the loop and needs one more place.
 ``EGRESS_DEPTH`` in ``rtl/rde_pkg.sv`` counts these places and must be at least this figure.
-It is set to 10.
-With 10 places and one-pass packets, an egress one place short would deliver 9 passes in 10 cycles (90%).
+It is set to 10, which leaves one place for a register on the credit return across the band, should the layout need one; the routed layout has none.
+On copies of the RTL, the workload run gave 100% with 9 places and 88.85% with 8, under the 99.5% bar.
 
 Output register enable
 ^^^^^^^^^^^^^^^^^^^^^^
