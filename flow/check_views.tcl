@@ -80,8 +80,14 @@ proc first_value {file pin} {
   return $value
 }
 
+# inputs held by case analysis in the views' constraints get no arcs
 set clocks {clk cfg_clk}
 set resets {rst_n cfg_rst_n}
+set handle [open $views_dir/model_func.sdc]
+set held [regexp -all -inline -line {^set_case_analysis \S+ \[get_ports \{([^\}]+)\}\]} [read $handle]]
+close $handle
+set held [lmap {line port} $held {set port}]
+puts "views: held by case analysis: $held"
 foreach corner $::env(VIEW_CORNERS) {
   set file $views_dir/${design_top}_$corner.lib
   read_liberty $file
@@ -100,7 +106,7 @@ foreach corner $::env(VIEW_CORNERS) {
     set kinds [expr {[dict exists $roles $pin] ? [dict get $roles $pin] : {}}]
     if {$direction($pin) eq "OUTPUT"} {
       set expected output
-    } elseif {$pin in $clocks} {
+    } elseif {$pin in $clocks || $pin in $held} {
       set expected {}
     } elseif {$pin in $resets} {
       set expected setup
@@ -130,6 +136,22 @@ foreach corner $::env(VIEW_CORNERS) {
     lappend failures "clock-to-output at $corner ($clock_to_output($corner) ps) is not below $previous ($clock_to_output($previous) ps)"
   }
   set previous $corner
+}
+
+# standalone constraints
+foreach mode $::env(VIEW_MODES) {
+  set handle [open $views_dir/${design_top}_$mode.sdc]
+  set text [read $handle]
+  close $handle
+  if {[regexp {\msource\M|at_mean_arrival|::env} $text]} {
+    lappend failures "$mode: the SDC still calls the project's Tcl"
+  }
+  set delays [regexp -all -inline -line {^set_(?:input|output)_delay .*$} $text]
+  set referenced [lsearch -all -regexp $delays {-reference_pin \[get_pins }]
+  puts "views: $mode SDC has [llength $delays] port delays, [llength $referenced] with a reference pin"
+  if {![llength $delays] || [llength $referenced] != [llength $delays]} {
+    lappend failures "$mode: [expr {[llength $delays] - [llength $referenced]}] of [llength $delays] port delays have no reference pin"
+  }
 }
 
 if {[llength $failures]} {
