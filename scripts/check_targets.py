@@ -56,7 +56,8 @@ def floorplan_items(report, arguments):
                                 f"{100 * floorplan.UTILIZATION_TOLERANCE:.1f} points",
         "outline ratio": f"west-east {floorplan.TARGET_ASPECT} times north-south",
         "west link pins": "on the west edge, 25% to 75% from the south-west corner",
-        "east link pins": "on the east edge, 45% to 95% from the south-east corner",
+        "east link pins": f"on the east edge, {percent(arguments.east_span[0])} to {percent(arguments.east_span[1])} "
+                          "from the south-east corner",
         "south pins": "register port, scan, clocks and resets on the south edge",
     }
     try:
@@ -95,7 +96,7 @@ def floorplan_items(report, arguments):
             if pattern.fullmatch(base):
                 sides[side].append((name, pin["location"]))
 
-    for side, span in (("west", (0.25, 0.75)), ("east", (0.45, 0.95))):
+    for side, span in (("west", (0.25, 0.75)), ("east", tuple(arguments.east_span))):
         fractions = []
         off_edge = []
         for name, location in sides[side]:
@@ -270,6 +271,8 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's settings file")
     parser.add_argument("--clock-report", required=True, help="sink arrivals written from the clock-tree database")
     parser.add_argument("--latency-log", required=True, help="log of the testbench's latency run")
+    parser.add_argument("--east-span", nargs=2, type=float, default=[0.45, 0.95], metavar=("LOW", "HIGH"),
+                        help="share of the east edge that the east link spans; the ECO revision moves it")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     arguments = parser.parse_args()
 

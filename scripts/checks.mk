@@ -6,6 +6,8 @@ CHECK_NETLIST ?= $(PLACED_NETLIST)
 CHECK_DEF ?= $(PLACED_DEF)
 CLOCK_DEF ?= $(PNR_DIR)/final.def
 CLOCK_SPEF ?=
+# options of the targets check for a revision whose targets differ, such as the ECO's east span
+TARGET_OPTIONS ?=
 
 # netlist simulation from X without delays, top in NETLIST_TOP
 SIM_NETLIST ?= $(error SIM_NETLIST is not set: tools/tools.mk names the netlist simulation command)
@@ -68,5 +70,6 @@ check-targets:
 	fi
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) scripts/check_targets.py --def $(CHECK_DEF) --synth-netlist $(RDE_NETLIST) --netlist $(CHECK_NETLIST) \
 	  --settings flow/settings.tcl --clock-report $(CHECKS_DIR)/clock_tree.rpt --latency-log $(CHECKS_DIR)/latency.log \
+	  $(TARGET_OPTIONS) \
 	  | tee $(CHECKS_DIR)/targets.rpt; \
 	exit $${PIPESTATUS[0]}
