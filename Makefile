@@ -85,19 +85,46 @@ ci:
 	$(MAKE) early-placed
 	$(MAKE) check-floorplan
 
-# the whole block: GDS and pictures, then every sign-off check and the project's own checks
+# both revisions: GDS, pictures and views, then every sign-off check and the project's own checks
 FINAL_NETLIST = $(PNR_DIR)/final.v
 FINAL_DEF = $(PNR_DIR)/final.def
 FINAL_SPEF = $(PNR_DIR)/final.spef
 SIGNOFF_DIR = build/signoff/rde
 # --record after a change that moves the main figures, to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= 6
 
-.PHONY: all signoff
-all: final picture views
+# the ECO revision's own targets for the project's checks
+ECO_EAST_SPAN = $(shell sed -n 's/^set east_eco_span {\(.*\)}$$/\1/p' eco/settings.tcl)
+ECO_CHECKS = CHECKS_DIR=build/checks_eco CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DEF=$(ECO_DIR)/final.def \
+  CLOCK_DEF=$(ECO_DIR)/final.def CLOCK_SPEF=$(ECO_DIR)/final.spef TARGET_OPTIONS="--east-span $(ECO_EAST_SPAN)"
 
+.PHONY: all signoff signoff-base signoff-eco checks-base checks-eco
+all: final picture views eco picture-eco views-eco
+
+# The two revisions are signed off side by side once the ECO is built; the
+# views are then held to the timing that sign-off has just written.
 signoff: final
 	status=0; \
-	$(HELD_SCAN) signoff run signoff/rde.toml --out $(SIGNOFF_DIR) -j 6 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) eco || status=1; \
+	$(MAKE) -j 2 signoff-base signoff-eco || status=1; \
+	$(MAKE) checks-base || status=1; \
+	$(MAKE) checks-eco || status=1; \
+	$(MAKE) views check-views || status=1; \
+	$(MAKE) views-eco check-views-eco || status=1; \
 	exit $$status
+
+signoff-base: final
+	$(HELD_SCAN) signoff run signoff/rde.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  > $(SIGNOFF_DIR).log 2>&1; status=$$?; cat $(SIGNOFF_DIR).log; exit $$status
+
+signoff-eco: eco
+	$(HELD_SCAN) signoff run signoff/rde_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  > $(ECO_SIGNOFF_DIR).log 2>&1; status=$$?; cat $(ECO_SIGNOFF_DIR).log; exit $$status
+
+checks-base: final
+	$(MAKE) checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)
+
+checks-eco: eco
+	test -n "$(ECO_EAST_SPAN)"
+	$(MAKE) checks $(ECO_CHECKS)
