@@ -27,6 +27,11 @@ foreach port [get_ports $east_ports] {
   }
 }
 set pins [lsort -integer -index 0 $pins]
+set low [expr {[$die yMin] + [lindex $east_base_span 0] * [$die dy]}]
+set high [expr {[$die yMin] + [lindex $east_base_span 1] * [$die dy]}]
+if {[lindex $pins 0 0] < $low || [lindex $pins end 0] > $high} {
+  error "pins: the base's east pins are not inside the span $east_base_span"
+}
 
 # a shift that is a whole number of tracks on every pin layer
 set step 1

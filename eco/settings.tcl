@@ -8,8 +8,9 @@ set east_eco_span {0.05 0.55}
 set east_shift 0.40
 
 # repair: slew and load keep a tenth of their limits in hand, because the
-# repair sees the wires of the last extraction, before its own are routed
+# sign-off extraction read up to 7% more slew on the long east nets
 set eco_slew_margin 10
+set eco_repair_rounds 4
 set eco_setup_margin 10
 set eco_hold_margin 10
 
