@@ -1,0 +1,83 @@
+include = "signoff/rde.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/syn/rde.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/rde_eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/rde_shift.sdc"]
+
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "clock_tree", "logic", "outline", "pin_order"]
+reason = "I/O revision on the base's routed database: the east link pins move south, port buffers follow them and a few cells are repaired"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+reason = "board resets, asserted asynchronously and released through rde_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request_level", "u_cfg_port.acknowledge_level"]
+reason = "request and acknowledge levels of the register port handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_write", "u_cfg_port.held_address", "u_cfg_port.held_data", "u_cfg_port.read_data"]
+reason = "held while the opposite handshake level is high, and loaded only once that level has passed its synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[mutants.keep]]
+module = "rde_action_merge"
+reason = "tool: the mutant check writes the action-byte store back from Yosys as an 8-bit vector read at a negative base (A[$signed(B) +: 512]), which Verilator 5.046 places at bit 0 instead of at the byte offset, so with no mutant on every run fails on the action bytes"
+
+# budgets after the deparser move
+[[timing.port]]
+name = ["in_valid", "in_header", "in_meta"]
+modes = ["func"]
+input_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = ["out_valid", "out_header", "out_meta"]
+modes = ["func"]
+output_ns = [0.0, 0.590]
+
+# Cell changes against the base: at most 4% of its 55,389 standard cells, fill
+# and taps apart, as scripts/eco_count.py counts them (runs/08_eco.rst).
+[[goal]]
+figure = "eco_changed_cells_pct"
+value = "100 * (cells_added + cells_resized + cells_moved + cells_removed) / 55389"
+max = 4
