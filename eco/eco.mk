@@ -8,7 +8,7 @@ ECO_COMMON = eco/settings.tcl eco/procs.tcl flow/load_corners.tcl flow/corners.t
   $(PNR_COMMON) $(ECO_SDC) sdc/rde_func.sdc
 ECO_REPORTS = $(ECO_DIR)/final_func_slack.rpt $(ECO_DIR)/final_shift_slack.rpt
 
-.PHONY: eco eco-check eco-equiv eco-signoff
+.PHONY: eco eco-check eco-equiv eco-netlist-checks eco-signoff
 
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/rde_pins.txt $(ECO_REPORTS) eco-check
 
@@ -62,3 +62,7 @@ eco-signoff: eco
 # equivalence of the ECO netlist with the RTL, chains stitched
 eco-equiv: $(ECO_DIR)/final.v
 	$(EQUIV_RUN) $(ECO_DIR)/final.v $(SYN_DIR)/stages $(ECO_DIR)/equiv scan $(RTL_FILES)
+
+# scan shift through every chain and the four-state reset check, on the ECO netlist
+eco-netlist-checks: $(ECO_DIR)/final.v
+	$(MAKE) --no-print-directory check-scan check-xprop CHECKS_DIR=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_DIR)/final.v
