@@ -6,16 +6,15 @@ proc write_port_report {file} {
     "east outputs" [get_ports {out_valid out_meta[*] out_header[*]}] to \
     "out_ready" [get_ports out_ready] from]
   set out [open $file w]
-  close $out
   foreach {name ports direction} $groups {
     foreach {side corner} {max slow min fast} {
-      set out [open $file a]
       puts $out "\n$name, [expr {$side eq "max" ? "setup" : "hold"}] at the $corner corner"
-      close $out
-      report_checks -$direction $ports -path_delay $side -scene $corner -group_path_count 3 \
-        -endpoint_path_count 1 -format end -digits 1 >> $file
+      with_output_to_variable text [list report_checks -$direction $ports -path_delay $side -scene $corner \
+        -group_path_count 3 -endpoint_path_count 1 -format end -digits 1]
+      puts $out $text
     }
   }
+  close $out
 }
 
 proc write_reports {prefix} {
