@@ -11,22 +11,100 @@ The ports and their protocol are given in the Interface chapter (``doc/interface
 Views
 -----
 
-Every view will be built by make from the routed database of its revision.
-None has been produced yet.
+The views of each revision are built by make from its routed database into a folder of their own.
+``make views`` builds the base views in ``build/views_base`` from ``build/pnr``, and ``make views-eco`` builds those of the ECO revision in ``build/views_eco`` from ``build/eco``, once the ECO's own rules have brought that database up to date.
+The database, the folder and the two SDC files of a revision are the variables ``VIEW_PNR_DIR``, ``VIEWS_DIR``, ``VIEW_FUNC_SDC`` and ``VIEW_SHIFT_SDC`` of ``flow/views.mk``.
+Every file in the folder is generated, and the runs that built both revisions' views are recorded in ``runs/09_views.rst``.
 
-=====================  ===============================================================  ==================  ==================
-View                   Contents                                                         Base                ECO revision
-=====================  ===============================================================  ==================  ==================
-GDS                    full layout, macros merged                                       to be delivered     to be delivered
-LEF abstract           outline, pins, obstructions, supply pins                         to be delivered     to be delivered
-netlist                final netlist with scan, as routed                               to be delivered     to be delivered
-Liberty                timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF      to be delivered     to be delivered
-SPEF                   extracted parasitics of the routed block                         to be delivered     to be delivered
-SDC                    one file per mode (``func``, ``shift``)                          to be delivered     to be delivered
-pin order              each pin with its edge, layer and position                       to be delivered     to be delivered
-=====================  ===============================================================  ==================  ==================
+===============  ===================================  ============================================================================
+View             File                                 Contents
+===============  ===================================  ============================================================================
+GDS              ``rde.gds``                          full layout, macros merged
+LEF abstract     ``rde.lef``                          outline, pins, obstructions on M1 to M7, supply pins on M8 and M9
+Liberty          ``rde_SS.lib``, ``rde_TT.lib``,      timing model of the functional mode at SS (0.63 V, 100 C), TT (0.7 V, 25 C)
+                 ``rde_FF.lib``                       and FF (0.77 V, 0 C)
+netlist          ``rde.v``                            final netlist with scan, without filler and tap cells
+SPEF             ``rde.spef``                         extracted parasitics of the routed block
+SDC              ``rde_func.sdc``, ``rde_shift.sdc``  standalone constraints, one file per mode
+pin order        ``rde_pins.txt``                     every signal pin with its edge, order, layer and centre
+===============  ===================================  ============================================================================
 
+``make views`` also checks the form of every view and compares each Liberty view with the flat block, and ``make check-views`` (``make check-views-eco``) compares the views' own timing with a sign-off run of the same layout.
 The SRAM macros have typical-only timing views, so every delay in the block's Liberty that passes through a macro is an estimate carrying a 10% derate.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers, so the chip must balance its clock pins to the block's mean insertion delay.
+It is measured from the ``clk`` and ``cfg_clk`` pins to the register clock pins, midway between early and late arrival under the 5% derate, with SRAMs and clock gates left out.
+The figures below come from the views built on the sign-off extraction (``VIEW_EXTRACT=1``, see Parasitics) in the runs of ``runs/09_views.rst``, and the finish stage's SPEF gives ``clk`` 1.4 to 1.9 ps less.
+
+=============  ======  ===========  ===========
+Clock          Corner  Base (ps)    ECO (ps)
+=============  ======  ===========  ===========
+``clk``        SS      248.9        248.9
+``clk``        TT      184.7        184.7
+``clk``        FF      149.5        149.5
+``cfg_clk``    SS      106.0        106.0
+``cfg_clk``    TT      77.2         77.2
+``cfg_clk``    FF      61.4         61.4
+=============  ======  ===========  ===========
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints resolve each port's reference through a helper of the sign-off command, which a chip's timer does not have.
+The SDC of each mode is therefore written from the routed block by ``flow/views_sdc.tcl``.
+The session loads the routed DEF, the SPEF and the Liberty of all three corners, reads the mode's project SDC with the clock tree marked as built, and writes the constraints back with ``write_sdc``.
+Every port delay in the file then names, by ``-reference_pin``, the register clock pin whose arrival lies nearest the mean at all three corners, and the file sources nothing.
+That pin lies within 0.2 ps of the mean at every corner (``rde_func_clocks.txt`` beside the SDC gives each offset).
+Sign-off times one corner a session and picks the pin nearest the mean at that corner, so a port path can differ from sign-off's by that offset.
+In the ``func`` file ``scan_en`` is held low by case analysis, as sign-off holds it.
+
+A timer reads the views as a fresh session does in ``make check-views``: the netlist, the SPEF, the Liberty of the cells and macros at one corner, and one SDC.
+OpenROAD also needs the technology, cell and macro LEF files to link the netlist.
+The clock gates' sequential library must be read without the ``when`` condition of the gated-clock arcs of the ``ICG`` cells, as sign-off reads it, because with ``scan_en`` held high that condition stops the clock at every gate.
+With the kit's file, a session in shift mode timed about 3,400 of the 33,400 setup endpoints.
+The views' make rules write such a copy of each sequential library into ``liberty/`` beside the views.
+
+Parasitics
+~~~~~~~~~~
+
+By default the SPEF is the finish stage's extraction (``build/pnr/final.spef``).
+Sign-off extracts the layout afresh with OpenROAD's extractor, the kit's rules and the kit's cut resistances, and ``VIEW_EXTRACT=1`` makes the views' SPEF the same way (``flow/views_spef.tcl``), which then equals sign-off's parasitics but for its date line.
+From the finish stage's SPEF, a fresh session missed sign-off's worst setup slack at SS by up to 6.7 ps and single endpoints by up to 32 ps.
+From the views' own extraction, every endpoint in both modes at SS and FF lay within 0.33 ps of sign-off's slack in the base and within 0.53 ps in the ECO revision.
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each Liberty view is written in a session of its own, with one corner loaded, from the functional SDC without its ``set_driving_cell`` lines, whose buffer the model would otherwise count into every arc.
+Its setup and hold arcs include the block's derates, while its clock-to-output arcs are nominal and take the derate of the top like any cell, so a top that applies the specification's 5% derate to the instance gets the flat block's clock-to-output.
+``scan_en`` is held low, so it has no arcs, and shift mode is timed at the top from the netlist, the SPEF and ``rde_shift.sdc``.
+The model writer leaves out exceptions with ``-to`` or ``-through``, which in this block are the bounds and hold exceptions between its two clocks, and the comparison below found no port arc that depends on them.
+
+``make views`` compares every arc of the west inputs (setup and hold), the east outputs (clock-to-output, early and late) and the register port with the flat routed block at the view's corner.
+Both sides are timed by ``flow/views_ports.tcl`` under the same clocks and loads, with every port delay 0 and no clock uncertainty, and ``scripts/views_ports.py`` fails on a difference above 2 ps.
+The largest differences, up to 0.94 ps at SS, lie on the clock-to-output arcs, which the view gives as tables over the load and the timer interpolates at the SDC's 5 fF.
+The tolerance of 2 ps is about twice that, and well under the 8 ps of hold uncertainty.
+
+Pin order
+~~~~~~~~~
+
+``rde_pins.txt`` is written by ``scripts/pin_order.py`` from the routed DEF and holds one signal pin a line.
+Supply pins are left out, because they are the straps of the LEF abstract.
+Every port bit of the netlist appears exactly once, or the file is not written.
+
+=========  ====================================================================================================
+Column     Meaning
+=========  ====================================================================================================
+edge       ``west``, ``east``, ``south`` or ``north``
+index      order along the edge from 0, south to north on the west and east edges, west to east on the others
+pin        port bit
+layer      metal layer of the pin shape
+x_um       centre of the pin shape from the lower-left corner of the die, in um
+y_um       as x_um
+=========  ====================================================================================================
 
 Clocks and resets
 -----------------
@@ -56,7 +134,7 @@ The input and output delays of the packet links and the register port are given 
 They count from the mean clock arrival at the block's registers, not from the clock pin.
 For a west input, the chip's path from its launching register to the block's pin must end no later than the input delay after that mean arrival, and for an east output the chip's path from the pin to its capturing register must take no longer than the output delay.
 The minimum delays are 0, so the chip must hold each input until the mean arrival and may capture each output with no hold requirement beyond it.
-The chip must therefore balance its own clock to the block's mean insertion delay, which the Liberty views will give (to be delivered).
+The chip must therefore balance its own clock to the block's mean insertion delay, given for each corner under Views (Clock insertion delay).
 
 ``out_ready`` drives the clock-gate enable of the block's output register.
 Its budget, like that of ``in_ready``, is the same in both revisions.
@@ -66,7 +144,7 @@ Pins
 
 Pin spans, layers and the move of the east link are given in the specification (Pins).
 The west link and the south pins are the same in both revisions.
-In the ECO revision only the east link (``out_*``, 546 pins) moves, by 40% of the east edge toward the south, and the exact position of every pin is in the pin order file of each revision (to be delivered).
+In the ECO revision only the east link (``out_*``, 546 pins) moves, by 40% of the east edge toward the south, and the exact position of every pin is in the pin order file of each revision's views (``rde_pins.txt``).
 The block routes no signal above M7, and uses M8 and M9 only for its supply straps.
 
 Power

@@ -1,22 +1,4 @@
 #!/usr/bin/env python3
-"""Write the block's pin order from its routed DEF.
-
-The pin order file is plain text, one signal pin a line, in five columns:
-
-    edge  index  pin  layer  x_um  y_um
-
-The edge is west, east, south or north. The index counts from 0 along its edge,
-from south to north on the west and east edges and from west to east on the
-south and north edges. The coordinate is the centre of the pin shape in
-microns, from the lower-left corner of the die. Lines that start with '#' are
-comments, and the first of them names the DEF and this script. Supply pins are
-left out, because they are straps over the whole block and stand in the LEF
-abstract.
-
-With --netlist, every port bit of the top module must appear exactly once, and
-the file is not written otherwise.
-"""
-
 import argparse
 import re
 import sys
