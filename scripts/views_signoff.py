@@ -31,7 +31,8 @@ def same_layout(signoff, def_file, netlist):
             inputs = json.load(handle).get("inputs", {})
         with open(def_file, "rb") as handle:
             digest = hashlib.sha256(handle.read()).hexdigest()
-        timed = [path for path in inputs if path.endswith(".def")]
+        # the DEF under its own path when sign-off read it there, since an ECO's run also reads the base
+        timed = [def_file] if def_file in inputs else [path for path in inputs if path.endswith(".def")]
         if not timed:
             sys.exit(f"views_signoff: {summary} names no DEF among its inputs")
         if digest not in (inputs[path] for path in timed):
