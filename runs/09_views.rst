@@ -52,6 +52,8 @@ The worst slacks did not move, but the endpoint comparison caught it:
    func  FF      setup  433.03         432.71      -0.32            33436      -10.32 at u_ingress.port_header[7]$_DFF_P_/D
    views_signoff: differs from sign-off by more than 1 ps: func SS setup; func FF setup
 
+The form check of ``make views`` failed on the same copy once the reference pin was taken off one delay of ``in_header[9]`` (``views: func: 1 of 2478 port delays have no reference pin``).
+
 A session in shift mode that read the kit's own sequential library, instead of the copy without the gated-clock ``when`` condition that sign-off also uses, timed 3,374 of the 33,436 setup endpoints and still showed sign-off's worst slack of 915.82 ps.
 A comparison of worst slacks alone would have passed it.
 
