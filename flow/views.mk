@@ -9,9 +9,10 @@ VIEW_SIGNOFF_DIR ?= build/signoff/rde
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 
-# parasitics: the finish stage's, or with VIEW_EXTRACT=1 the views' own extraction
-# of the final DEF, made with the rules and cut resistances of sign-off's
-VIEW_EXTRACT ?= 0
+# parasitics: the views' own extraction of the final DEF, made with the rules and
+# cut resistances of sign-off's, or with VIEW_EXTRACT=0 the finish stage's, which
+# differed from sign-off's by up to 32 ps at an endpoint
+VIEW_EXTRACT ?= 1
 ifeq ($(VIEW_EXTRACT),1)
 VIEW_SPEF = $(VIEWS_DIR)/extracted.spef
 else
