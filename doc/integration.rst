@@ -70,8 +70,8 @@ The views' make rules write such a copy of each sequential library into ``libert
 Parasitics
 ~~~~~~~~~~
 
-By default the SPEF is the finish stage's extraction (``build/pnr/final.spef``).
-Sign-off extracts the layout afresh with OpenROAD's extractor, the kit's rules and the kit's cut resistances, and ``VIEW_EXTRACT=1`` makes the views' SPEF the same way (``flow/views_spef.tcl``), which then equals sign-off's parasitics but for its date line.
+The handed-off SPEF is extracted from the final DEF as sign-off extracts it, with OpenROAD's extractor, the kit's rules and the kit's cut resistances (``flow/views_spef.tcl``), and equals sign-off's parasitics but for its date line.
+With ``VIEW_EXTRACT=0`` the views take the finish stage's own extraction (``build/pnr/final.spef``) instead.
 From the finish stage's SPEF, a fresh session missed sign-off's worst setup slack at SS by up to 6.7 ps and single endpoints by up to 32 ps.
 From the views' own extraction, every endpoint in both modes at SS and FF lay within 0.33 ps of sign-off's slack in the base and within 0.53 ps in the ECO revision.
 
