@@ -1,0 +1,65 @@
+"""List the 10 um windows that sign-off's DRC deck ran on, from the clips in its drc folders.
+
+Each clip windowN.gds is mapped to its column and row on the die's 10 um grid, and the
+union over all folders given is counted against the die's windows.
+"""
+import argparse
+import math
+import pathlib
+import statistics
+import sys
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+# a layer whose shapes in a clip spread wider than this runs across the die, and tells nothing of the window
+LOCAL_UM = 15.0
+
+
+def window_of(path, columns, rows, width, height):
+    """The clip keeps whole shapes that touch its window, so the window is found from
+    the middle of the layers whose shapes stay local."""
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    centres = []
+    for index in layout.layer_indexes():
+        box = db.Region(top.begin_shapes_rec(index)).bbox().to_dtype(layout.dbu)
+        if not box.empty() and box.width() < LOCAL_UM and box.height() < LOCAL_UM:
+            centres.append(((box.left + box.right) / 2, (box.bottom + box.top) / 2))
+    if not centres:
+        raise ValueError(f"{path}: no layer stays within one window")
+    x = statistics.median(c[0] for c in centres)
+    y = statistics.median(c[1] for c in centres)
+    return int(x // (width / columns)), int(y // (height / rows))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("folders", nargs="+", type=pathlib.Path)
+    args = parser.parse_args()
+
+    width, height = args.die
+    columns = round(width / WINDOW_UM)
+    rows = round(height / WINDOW_UM)
+    total = columns * rows
+    seen = set()
+    for folder in args.folders:
+        clips = sorted(folder.glob("window*.gds"))
+        reports = sorted(folder.glob("window*.lyrdb"))
+        if not clips:
+            sys.exit(f"{folder}: no window clips")
+        if len(reports) != len(clips):
+            sys.exit(f"{folder}: {len(clips)} clips but {len(reports)} reports")
+        windows = {window_of(clip, columns, rows, width, height) for clip in clips}
+        if len(windows) != len(clips):
+            sys.exit(f"{folder}: {len(clips)} clips fall in only {len(windows)} windows")
+        new = windows - seen
+        seen |= windows
+        print(f"{folder}: {len(clips)} windows, {len(new)} not seen before, {len(seen)} of {total} in all")
+    print(f"distinct windows: {len(seen)} of {total} ({100.0 * len(seen) / total:.1f}%)")
+
+
+if __name__ == "__main__":
+    main()
