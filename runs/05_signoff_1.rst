@@ -50,3 +50,5 @@ The mutants miss is listed in ``signoff/pending`` with its cause: the five survi
 The record check fails because ``runs/signoff.csv`` did not exist yet; the next whole run is made with ``--record``.
 The DRC deck ran on a fifth of the die's windows, as sign-off does for a die of this size; the other windows were not checked.
 Hold at FF has 3.9 ps of margin, and there is no repair on the routed, extracted design.
+The layout of this run is the one that ``06_signoff_clean.rst`` rebuilt, with the same figures, and its worst paths in each mode are given there.
+

@@ -29,3 +29,52 @@ The project's own checks on the final netlist:
 ``runs/signoff.csv`` holds the 18 recorded figures of this run.
 The only open item is the mutant score (25 of 30 against 26), listed in ``signoff/pending``.
 The DRC deck ran on 114 of the die's 570 windows, as sign-off chooses for a die of this size.
+
+Worst paths
+-----------
+
+The tables below were read afterwards from the sign-off timing reports of this layout kept in the build folder, written at 19:31 on 2026-12-20 by a whole sign-off of the same layout, with the same worst figures (setup +98.1 ps, hold +3.9 ps).
+The worst setup paths end in the dispatcher's packet counter and credits and in the ready lists' head logic; the worst hold paths start at scan inputs and end at SRAM write inputs.
+
+Setup, mode func, corner SS, the worst 3 of 15 paths in ``build/signoff/rde/timing/func/SS/setup.rpt``:
+
+======================================  ========================================  =====  ==========  ====================================================================
+Start                                   End                                       Group  Slack (ps)  Limited by
+======================================  ========================================  =====  ==========  ====================================================================
+``u_ingress.skid_count[0]$_SDFF_PP0_``  ``u_dispatch.packets[8]$_SDFF_PP0_``      clk    98.1        ``_050730_`` (AO332x1_ASAP7_75t_R), 66.6 ps
+``u_ready_lists.head[129]$_DFFE_PP_``   ``u_ready_lists.pending_half$_DFFE_PP_``  clk    103.9       ``_051766_`` (OR4x2_ASAP7_75t_R), 111.1 ps
+``u_ready_lists.head[191]$_DFFE_PP_``   ``u_dispatch.credits[2]$_SDFF_PP0_``      clk    108.9       ``u_ready_lists.head[191]$_DFFE_PP_`` (SDFHx1_ASAP7_75t_R), 106.2 ps
+======================================  ========================================  =====  ==========  ====================================================================
+
+Hold, mode func, corner FF, the worst 3 of 10 paths in ``build/signoff/rde/timing/func/FF/hold.rpt``:
+
+===========================================  ==========================================  =====  ==========  ========================================================================================
+Start                                        End                                         Group  Slack (ps)  Limited by
+===========================================  ==========================================  =====  ==========  ========================================================================================
+``scan_in[27]``                              ``u_egress.g_slot[5].header[159]$_DFF_P_``  clk    3.9         ``hold8963`` (HB1xp67_ASAP7_75t_R), 27.5 ps
+``u_context_store.park_meta[25]$_DFF_P_``    ``u_context_store.u_bank1_state.u_macro``   clk    4.1         macro ``u_context_store.u_bank1_state.u_macro/wd_in[25]`` (fakeram_256x64), hold 50.0 ps
+``u_cfg_port.g_stage[3].value[12]$_DFF_P_``  ``u_program.u_memory.u_macro``              clk    4.7         macro ``u_program.u_memory.u_macro/wd_in[108]`` (fakeram7_64x256), hold 50.0 ps
+===========================================  ==========================================  =====  ==========  ========================================================================================
+
+Setup, mode shift, corner SS, the worst 3 of 15 paths in ``build/signoff/rde/timing/shift/SS/setup.rpt``:
+
+========================================  =============================================  ==========  ==========  =======================================================================
+Start                                     End                                            Group       Slack (ps)  Limited by
+========================================  =============================================  ==========  ==========  =======================================================================
+``u_cfg_port.read_data[3]$_SDFFE_PP0P_``  ``u_cfg_port.rdata_register[3]$_SDFFE_PP0P_``  path delay  915.8       ``u_cfg_port.read_data[3]$_SDFFE_PP0P_`` (SDFHx1_ASAP7_75t_R), 139.9 ps
+``u_cfg_port.read_data[2]$_SDFFE_PP0P_``  ``u_cfg_port.rdata_register[2]$_SDFFE_PP0P_``  path delay  927.7       ``u_cfg_port.read_data[2]$_SDFFE_PP0P_`` (SDFHx1_ASAP7_75t_R), 137.5 ps
+``u_cfg_port.read_data[0]$_SDFFE_PP0P_``  ``u_cfg_port.rdata_register[0]$_SDFFE_PP0P_``  path delay  927.7       ``u_cfg_port.read_data[0]$_SDFFE_PP0P_`` (SDFHx1_ASAP7_75t_R), 98.0 ps
+========================================  =============================================  ==========  ==========  =======================================================================
+
+Hold, mode shift, corner FF, the worst 3 of 10 paths in ``build/signoff/rde/timing/shift/FF/hold.rpt``:
+
+===========================================  ==========================================  =====  ==========  ========================================================================================
+Start                                        End                                         Group  Slack (ps)  Limited by
+===========================================  ==========================================  =====  ==========  ========================================================================================
+``scan_in[27]``                              ``u_egress.g_slot[5].header[159]$_DFF_P_``  clk    3.9         ``hold8963`` (HB1xp67_ASAP7_75t_R), 27.5 ps
+``u_context_store.park_meta[25]$_DFF_P_``    ``u_context_store.u_bank1_state.u_macro``   clk    4.1         macro ``u_context_store.u_bank1_state.u_macro/wd_in[25]`` (fakeram_256x64), hold 50.0 ps
+``u_cfg_port.g_stage[3].value[12]$_DFF_P_``  ``u_program.u_memory.u_macro``              clk    4.7         macro ``u_program.u_memory.u_macro/wd_in[108]`` (fakeram7_64x256), hold 50.0 ps
+===========================================  ==========================================  =====  ==========  ========================================================================================
+
+Next to try was hold repair on the routed and extracted design, which became the stage ``12_hold`` (``10_route_hold.rst``).
+
