@@ -115,10 +115,12 @@ signoff: final
 	exit $$status
 
 signoff-base: final
+	mkdir -p $(dir $(SIGNOFF_DIR))
 	$(HELD_SCAN) signoff run signoff/rde.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_DIR).log 2>&1; status=$$?; cat $(SIGNOFF_DIR).log; exit $$status
 
 signoff-eco: eco
+	mkdir -p $(dir $(ECO_SIGNOFF_DIR))
 	$(HELD_SCAN) signoff run signoff/rde_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	  > $(ECO_SIGNOFF_DIR).log 2>&1; status=$$?; cat $(ECO_SIGNOFF_DIR).log; exit $$status
 
