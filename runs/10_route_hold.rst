@@ -33,14 +33,7 @@ The stage repairs hold on extracted wires to a 15 ps margin at the fast corner, 
 The margin is above the flow's 10 ps because sign-off read the routed design 0.6 to 2.8 ps worse than the flow, and the block's hold reads 4 to 6 ps worse again when the chip is timed flat.
 It needed two rounds (first round 14.1 ps, second 15.0 ps), each routed with no violation left.
 
-.. code-block:: text
-
-   Routed: setup slack 89.227, total 0.000, hold slack 4.536, pins at or over limits 0.
-   Inserted 417 hold buffers.                                   (round 1, 35 resized in both rounds)
-   Round 1 kept: setup slack 89.211, total 0.000, hold slack 14.102, pins at or over limits 0.
-   Inserted 37 hold buffers.                                    (round 2)
-   Round 2 kept: setup slack 89.211, total 0.000, hold slack 15.040, pins at or over limits 0.
-   hold: 64400 standard cells before, 64854 after, 454 added    (taps included)
+The router's own messages of the two rounds are quoted in ``tools/README.rst`` (Log excerpts).
 
 Results
 -------
