@@ -444,6 +444,53 @@ It moves the pins, re-routes and buffers the east nets, and repairs timing.
 The clock tree is frozen, so no clock buffer, inverter or gate is added, removed, resized or moved, and every flip-flop keeps its leaf buffer.
 At most 4% of the standard cells may be added, resized or moved (about 2,000 at the planned size, an estimate), and the ECO reports its count.
 
+Steps
+^^^^^
+
+``make eco`` runs the steps below on ``build/pnr/final.odb`` and saves a database after each of them in ``build/eco``.
+Its settings (shift, spans, repair margins and the cell limit) are in ``eco/settings.tcl``, and its constraints in ``sdc/rde_eco_func.sdc``, which reads the base's and sets the two new budgets.
+The base flow, RTL and constraints are not changed, so ``make`` still rebuilds the base.
+
+=========  ================================================================================================
+Step       Work
+=========  ================================================================================================
+pins       fill removed, every east pin moved south by one distance, with its layer, shape and order kept
+route      wires of the moved nets destroyed, incremental global route, detailed route
+buffers    each east port buffer placed beside its new pin, every other cell locked, its nets routed again
+repair     slew and load repair with 10% of each limit in hand, then setup and hold repair, with every
+           base cell locked and every clock net and clock cell dont_touch, in rounds until a round
+           changes nothing
+finish     fill, supply connections, extraction, final DEF, netlist, SPEF and GDS
+=========  ================================================================================================
+
+The shift is 40% of the east edge, rounded to a whole number of tracks of every pin layer, so that each pin lands on a track of its own layer.
+Every east pin is on M4, whose tracks are 48 nm apart, and 40% of the 186.84 um edge is exactly 1,557 of them (74.736 um).
+The bus then spans 5.02% to 47.02% of the edge (``runs/08_eco.rst``).
+The east port buffers move with their pins, because the base placed each of them beside its pin and the long wire to the new pin would otherwise hang on the buffer.
+The repair keeps 10% of the slew and load limits in hand, because sign-off's extraction read 7% more slew than the flow's on one of these long nets (``runs/08_eco.rst``).
+
+Change count
+^^^^^^^^^^^^
+
+Cells are compared by instance name between the base's final DEF and the ECO's.
+A cell is added if its name is new, removed if its name is gone, resized if its master changed, and moved if its location or orientation changed.
+All four kinds count against the limit, which is 4% of the base's standard cells.
+Fill, tap cells and macros are counted apart and are not standard cells for this share:
+
+- Fill is removed before the ECO and placed anew at its end, so its names and places carry no meaning, and it is neither counted nor compared.
+- Tap cells and macros are compared like standard cells, but must not change at all.
+
+``scripts/eco_count.py`` makes the count, prints it by kind, and fails ``make eco`` above the limit or on any change of a tap cell or a macro.
+The sign-off configuration ``signoff/rde_eco.toml`` holds the same share as a goal over its own counts of the frozen check, which leave fill out too.
+
+Sign-off of the revision
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff/rde_eco.toml`` includes the locked limits of the base, names the ECO's layout and constraints, and keeps the base's ports, clock tree, logic, outline and pin order under ``[frozen]``, which starts from ``build/pnr/final.def``.
+Its own port entries carry the 610 ps and 590 ps budgets, but the sign-off command binds the first entry that matches, which is the locked 470 ps one, so its constraint check also passes the base's budgets.
+``scripts/eco_budgets.py`` therefore reads the functional constraints as the timer holds them and fails unless every west input has 610 ps, every east output 590 ps, ``in_ready`` and ``out_ready`` 470 ps, and every minimum 0 ps.
+``scripts/eco_pins.py`` checks the moved pins against the base, and ``make eco-equiv`` proves the ECO netlist equal to the RTL.
+
 Targets
 -------
 
