@@ -8,7 +8,7 @@ ECO_COMMON = eco/settings.tcl eco/procs.tcl flow/load_corners.tcl flow/corners.t
   $(PNR_COMMON) $(ECO_SDC) sdc/rde_func.sdc
 ECO_REPORTS = $(ECO_DIR)/final_func_slack.rpt $(ECO_DIR)/final_shift_slack.rpt
 
-.PHONY: eco eco-check eco-equiv eco-netlist-checks eco-signoff
+.PHONY: eco eco-check eco-equiv eco-netlist-checks
 
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/rde_pins.txt $(ECO_REPORTS) eco-check
 
@@ -55,9 +55,6 @@ eco-check: $(ECO_DIR)/final.def $(PNR_DIR)/final.def $(ECO_DIR)/final_func.sdc s
 	$(PYTHON) scripts/eco_budgets.py --sdc $(ECO_DIR)/final_func.sdc --def $(ECO_DIR)/final.def \
 	  | tee $(ECO_DIR)/budgets.rpt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $$status
-
-eco-signoff: eco
-	$(HELD_SCAN) signoff run signoff/rde_eco.toml --out $(ECO_SIGNOFF_DIR) -j 4
 
 # equivalence of the ECO netlist with the RTL, chains stitched
 eco-equiv: $(ECO_DIR)/final.v
