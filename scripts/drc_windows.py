@@ -37,6 +37,7 @@ def window_of(path, columns, rows, width, height):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--map", action="store_true", help="print the die's windows, north up, with the number of draws that checked each")
     parser.add_argument("folders", nargs="+", type=pathlib.Path)
     args = parser.parse_args()
 
@@ -45,6 +46,7 @@ def main():
     rows = round(height / WINDOW_UM)
     total = columns * rows
     seen = set()
+    draws = {}
     for folder in args.folders:
         clips = sorted(folder.glob("window*.gds"))
         reports = sorted(folder.glob("window*.lyrdb"))
@@ -55,10 +57,15 @@ def main():
         windows = {window_of(clip, columns, rows, width, height) for clip in clips}
         if len(windows) != len(clips):
             sys.exit(f"{folder}: {len(clips)} clips fall in only {len(windows)} windows")
+        for window in windows:
+            draws[window] = draws.get(window, 0) + 1
         new = windows - seen
         seen |= windows
         print(f"{folder}: {len(clips)} windows, {len(new)} not seen before, {len(seen)} of {total} in all")
     print(f"distinct windows: {len(seen)} of {total} ({100.0 * len(seen) / total:.1f}%)")
+    if args.map:
+        for row in reversed(range(rows)):
+            print("".join(str(min(draws[(column, row)], 9)) if (column, row) in draws else "." for column in range(columns)))
 
 
 if __name__ == "__main__":
