@@ -1,19 +1,38 @@
 name,figure,value
 rde,bench_cycles,37103
 rde,bench_one_pass_rate_pct,100
-rde,bench_pass_rate_pct,100.02
+rde,bench_pass_rate_pct,99.95
 rde,bench_peak_contexts_in_use,3
 rde,bench_single_pass_latency_cycles,8
-rde,cell_area_um2,9454.4
+rde,cell_area_um2,9480.79
 rde,core_area_um2,55854.7
 rde,die_area_um2,55854.7
 rde,excepted_endpoints,356
 rde,exceptions,14
-rde,hold_slack_ns,0.003941
+rde,hold_slack_ns,0.012248
 rde,max_delays_ns,1.176
 rde,period_ns,1.176
-rde,power_mw,107.993
-rde,setup_slack_ns,0.098072
+rde,power_mw,108.006
+rde,setup_slack_ns,0.098053
 rde,synth_cells,48058
 rde,timed_endpoints,66872
-rde,wire_length_um,786160
+rde,wire_length_um,786514
+rde_eco,bench_cycles,37103
+rde_eco,bench_one_pass_rate_pct,100
+rde_eco,bench_pass_rate_pct,99.95
+rde_eco,bench_peak_contexts_in_use,3
+rde_eco,bench_single_pass_latency_cycles,8
+rde_eco,cell_area_um2,9481.1
+rde_eco,core_area_um2,55854.7
+rde_eco,die_area_um2,55854.7
+rde_eco,eco_changed_cells_pct,1.02728
+rde_eco,excepted_endpoints,356
+rde_eco,exceptions,14
+rde_eco,hold_slack_ns,0.012241
+rde_eco,max_delays_ns,1.176
+rde_eco,period_ns,1.176
+rde_eco,power_mw,108.002
+rde_eco,setup_slack_ns,0.084459
+rde_eco,synth_cells,48058
+rde_eco,timed_endpoints,66872
+rde_eco,wire_length_um,787910
