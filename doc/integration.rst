@@ -154,7 +154,8 @@ The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 straps, which the 
 
 The block's static IR drop is held to 3% of the supply on each rail, measured from its own supply pins to every cell and macro pin at the typical corner (21 mV at 0.7 V).
 The chip grid's drop up to those pins adds to it, so the chip must hold its own drop at this block to its total limit less 3%.
-The SRAMs are counted at full rate, 40.4 mW in all, and the block's total power from the workload run is to be delivered.
+The SRAMs are counted at full rate, 40.4 mW in all.
+On the testbench's workload run at 850 MHz, sign-off gives the block 108.0 mW in both revisions, 91.7 mW of it in the macros as their Liberty and the assumed full-rate figures state, so the figure is an estimate (``runs/12_release.rst``).
 
 Scan
 ----
@@ -164,7 +165,7 @@ Chains 0 to 30 are clocked by ``clk`` and chain 31 by ``cfg_clk``.
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 In shift mode both clocks run at 100 MHz, ``scan_en`` is high, and the scan ports have 3.0 ns input and output delays.
-The kit's scan flip-flop has only an inverted output, so a chain inverts its data once for every flip-flop, and the length of each chain, and with it the polarity at ``scan_out``, is given in a chain list (to be delivered).
+The kit's scan flip-flop has only an inverted output, so a chain inverts its data once for every flip-flop, and the length of each chain, and with it the polarity at ``scan_out``, can be read from the netlist: chains 0 to 30 hold 486 flip-flops each and chain 31 holds 137, and ``scripts/scan_chains.py`` writes every chain in order from a final netlist, as the scan check reads it.
 In operation ``scan_en`` must be held low.
 ``scan_out`` then shows the last flip-flop of each chain, which toggles with the logic, and may be left open.
 
