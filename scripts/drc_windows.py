@@ -55,13 +55,15 @@ def main():
         if len(reports) != len(clips):
             sys.exit(f"{folder}: {len(clips)} clips but {len(reports)} reports")
         windows = {window_of(clip, columns, rows, width, height) for clip in clips}
+        # a clip over a macro's edge holds few local shapes, and two such clips can map to one
+        # window, so the count is a lower bound and the collisions are reported
         if len(windows) != len(clips):
-            sys.exit(f"{folder}: {len(clips)} clips fall in only {len(windows)} windows")
+            print(f"{folder}: {len(clips)} clips fall in only {len(windows)} windows, so the count is a lower bound")
         for window in windows:
             draws[window] = draws.get(window, 0) + 1
         new = windows - seen
         seen |= windows
-        print(f"{folder}: {len(clips)} windows, {len(new)} not seen before, {len(seen)} of {total} in all")
+        print(f"{folder}: {len(windows)} windows, {len(new)} not seen before, {len(seen)} of {total} in all")
     print(f"distinct windows: {len(seen)} of {total} ({100.0 * len(seen) / total:.1f}%)")
     if args.map:
         for row in reversed(range(rows)):
