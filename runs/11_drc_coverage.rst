@@ -32,7 +32,7 @@ Every draw passed with no marker beyond the rules that stock blocks break (77,95
    distinct windows: 300 of 570 (52.6%)
 
 Nine draws together checked at least 300 of the 570 windows (52.6%).
-The count is a lower bound: the script finds a clip's window from the middle of its layers whose shapes stay local, and in the seventh draw two clips at the edges of macros fell in windows already counted.
+The count is a lower bound: the script finds a clip's window from the middle of its layers whose shapes stay local, and in the draw of seed 7 two clips at the edges of macros fell in windows already counted.
 The map below shows, north up, how many draws checked each window (a dot for none):
 
 .. code-block:: text
@@ -59,4 +59,4 @@ The map below shows, north up, how many draws checked each window (a dot for non
 
 The draws favour the band of standard cells between the two macro rows and seldom take windows over the macros of the north and south rows, so those are the windows least checked.
 Each new draw added fewer new windows (54, 37, 23, 20, 16, 13, 13, 10), so more draws of this kind would add little.
-The ECO revision was checked only on the default draw of its own sign-off runs (``08_eco.rst``, ``12_release.rst``), in which the windows along the moved east link are among those drawn least.
+The ECO revision was checked only on the default draw of its own sign-off runs (``08_eco.rst``, ``12_release.rst``), so the windows that the ECO changed were checked only as far as that draw reached.
