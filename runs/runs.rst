@@ -20,4 +20,7 @@ whole sign-off, clean       15         sign-off          +98     0      +3.9    
 post-route hold stage       15         sign-off, part    +98.1   0      +12.2   0         0      9,481        10_route_hold.rst
 ECO revision                15         sign-off          +84.5   0      +12.2   0         0      9,481        08_eco.rst
 DRC draws of the base       15         DRC alone         \-      \-     \-      \-        0      \-           11_drc_coverage.rst
+hand-off views, both        15         views             +98.1   0      +12.2   \-        \-     \-           09_views.rst
+release 1.0, base           15         sign-off          +98.1   0      +12.2   0         0      9,481        12_release.rst
+release 1.0, ECO            15         sign-off          +84.5   0      +12.2   0         0      9,481        12_release.rst
 ==========================  =========  ================  ======  =====  ======  ========  =====  ===========  ==========================
