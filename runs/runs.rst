@@ -17,6 +17,7 @@ first route                 16         detailed route    +82     0      +4.4    
 route, pins off stripes     15         GDS               +89.3   0      +4.5    0         0                    04_first_route.rst
 whole sign-off 1            15         sign-off          +98     0      +3.9    0         0      9,454        05_signoff_1.rst
 whole sign-off, clean       15         sign-off          +98     0      +3.9    0         0      9,454        06_signoff_clean.rst
+mutant survivors, 3 tries   15         sign-off mutants  \-      \-     \-      \-        \-     \-           07_mutants.rst
 post-route hold stage       15         sign-off, part    +98.1   0      +12.2   0         0      9,481        10_route_hold.rst
 ECO revision                15         sign-off          +84.5   0      +12.2   0         0      9,481        08_eco.rst
 DRC draws of the base       15         DRC alone         \-      \-     \-      \-        0      \-           11_drc_coverage.rst

@@ -29,10 +29,10 @@ Later commits change documents and records, the ECO picture, the DRC window coun
 
 ## Targets and results
 
-Figures come from the release run of commit 2e5256e (`runs/12_release.rst`), its project checks and the testbench runs of the same run.
+Every figure in the table comes from one run, the release run of commit 2e5256e (`runs/12_release.rst`): its two sign-offs, its project checks and the testbench runs of the same sign-offs. Earlier runs and their figures are listed in [runs/runs.rst](runs/runs.rst).
 Every figure that rests on an SRAM macro (its timing view is typical-only, and its power is the specification's assumed full-rate figure) is an estimate.
 
-| Target | Specification | Base | ECO revision | Source |
+| Target | Specification | Base | ECO revision | Source (release run, commit 2e5256e) |
 |---|---|---|---|---|
 | Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup slack +98.1 ps | +84.5 ps | sign-off slack, func, SS |
 | Hold | met at FF with 8 ps uncertainty | +12.2 ps (both modes) | +12.2 ps (both modes) | sign-off slack, FF |
