@@ -22,26 +22,26 @@ The verdict was SIGNOFF FAIL with 27 checks passed, one open (mutants) and one f
 
 Main figures:
 
-===============================  ==================  ============================
-Figure                           Value               Limit
-===============================  ==================  ============================
-setup slack, func, SS            +98.1 ps            0
-hold slack, func, FF             +3.9 ps             0
-hold slack, shift, FF            +3.9 ps             0
+===============================  ======================  ============================
+Figure                           Value                   Limit
+===============================  ======================  ============================
+setup slack, func, SS            +98.1 ps                0
+hold slack, func, FF             +3.9 ps                 0
+hold slack, shift, FF            +3.9 ps                 0
 clock skew, clk                  26.3 ps
-port registers from the mean     12.8 ps             58.8 ps (5% of the period)
-clock-pin slew at TT             37.9 ps             60 ps
+port registers from the mean     12.8 ps                 58.8 ps (5% of the period)
+clock-pin slew at TT             37.9 ps                 60 ps
 clock latency, SS                249 ps
-static IR drop, VDD / VSS        1.71% / 1.66%       3%
-power on the workload            108.0 mW            (91.7 mW of it the macros)
-router violations                0                   0
-DRC markers beyond stock rules   0                   0
-standard cells placed            54,935              synthesized 48,058
+static IR drop, VDD / VSS        1.71% / 1.66%           3%
+power on the workload            108.0 mW                (91.7 mW of it the macros)
+router violations                0                       0
+DRC markers beyond stock rules   0                       0
+standard cells placed            54,935                  synthesized 48,058
 cell area                        9,454 um2
-utilization after routing        55.9%               52% at the start
-lines / branches covered         98.4% / 96.7%       90%
-mutants caught, all / control    25 of 30 / 16 of 20 26 / 14
-===============================  ==================  ============================
+utilization after routing        55.9%                   52% at the start
+lines / branches covered         98.4% / 96.7%           90%
+mutants caught, all / control    25 of 30 / 16 of 20     26 / 14
+===============================  ======================  ============================
 
 The macro power comes from the assumed full-rate SRAM powers of the specification and from the macros' typical-only views, so power and IR drop are estimates.
 Paths that touch a macro rest on a typical-only view with a 10% derate and are estimates as well.

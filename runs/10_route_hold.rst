@@ -38,20 +38,20 @@ The router's own messages of the two rounds are quoted in ``tools/README.rst`` (
 Results
 -------
 
-=========================  ==============  ==============
-Figure                     Before (12_route)  After (12_hold)
-=========================  ==============  ==============
-Flow setup, SS             +89.3 ps        +89.3 ps
-Flow hold, FF              +4.5 ps         +15.0 ps
-Sign-off setup, SS, func   +98.1 ps        +98.1 ps
-Sign-off hold, FF, func    +3.9 ps         +12.2 ps
-Sign-off hold, FF, shift   +3.9 ps         +12.2 ps
-Hold buffers added         \-              454 (417 + 37)
-Cells resized              \-              35
-Design area (with macros)  31,230 um2      31,257 um2
-Utilization                56%             56%
-Router violations          0               0
-=========================  ==============  ==============
+=========================  ==================  ==================
+Figure                     Before (12_route)   After (12_hold)
+=========================  ==================  ==================
+Flow setup, SS             +89.3 ps            +89.3 ps
+Flow hold, FF              +4.5 ps             +15.0 ps
+Sign-off setup, SS, func   +98.1 ps            +98.1 ps
+Sign-off hold, FF, func    +3.9 ps             +12.2 ps
+Sign-off hold, FF, shift   +3.9 ps             +12.2 ps
+Hold buffers added         \-                  454 (417 + 37)
+Cells resized              \-                  35
+Design area (with macros)  31,230 um2          31,257 um2
+Utilization                56%                 56%
+Router violations          0                   0
+=========================  ==================  ==================
 
 The "before" sign-off figures are those of ``06_signoff_clean.rst``; the flow repeats that layout exactly up to ``12_route``.
 
