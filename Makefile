@@ -5,6 +5,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include tests/unit/unit.mk
 -include eco/eco.mk
+-include flow/grade.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL := all

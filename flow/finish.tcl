@@ -1,5 +1,6 @@
 source flow/settings.tcl
-read_db $build_dir/12_hold.odb
+set finish_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "12_hold"}]
+read_db $build_dir/$finish_input.odb
 
 # filler in every gap of the rows, around the taps
 filler_placement $filler_cells
@@ -43,5 +44,5 @@ write_verilog -remove_cells [list $tap_master {*}$filler_cells] $build_dir/final
 write_verilog -include_pwr_gnd $build_dir/final_physical.v
 
 # fill adds no signal wires, so the parasitics of the repaired routing stand
-file copy -force $build_dir/12_hold.spef $build_dir/final.spef
+file copy -force $build_dir/$finish_input.spef $build_dir/final.spef
 file mtime $build_dir/final.spef [clock seconds]

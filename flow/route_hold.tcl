@@ -1,6 +1,10 @@
 source flow/settings.tcl
 source flow/clock_report.tcl
-read_db $build_dir/12_route.odb
+
+# the speed grade runs this stage again on its own database
+set hold_input [expr {[info exists ::env(HOLD_INPUT)] ? $::env(HOLD_INPUT) : "12_route"}]
+set hold_stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "12_hold"}]
+read_db $build_dir/$hold_input.odb
 source flow/load_corners.tcl
 unset_dont_use $hold_cells
 
@@ -29,7 +33,7 @@ proc standard_cells {} {
 }
 
 # extracted timing of the routed design, as the router left it
-extracted_timing 12_hold_before
+extracted_timing ${hold_stage}_before
 set cells_before [standard_cells]
 
 # Hold at the fast corner is repaired on extracted wires, to a margin above the
@@ -41,7 +45,7 @@ set routed_extract_args [list -ext_model_file $extraction_rules]
 if {[info commands repair_routed_hold] eq ""} {
   # without a hook: buffer, legalize the new cells alone, and route the touched nets again
   proc repair_routed_hold {margin extract_args} {
-    global build_dir hold_options
+    global build_dir hold_options hold_stage
     set block [ord::get_db_block]
     set known [dict create]
     foreach inst [$block getInsts] {
@@ -78,7 +82,7 @@ if {[info commands repair_routed_hold] eq ""} {
       }
     }
     global_route -end_incremental
-    detailed_route -output_drc $build_dir/12_hold_drc.rpt -verbose 0
+    detailed_route -output_drc $build_dir/${hold_stage}_drc.rpt -verbose 0
     puts "hold: [llength [lsort -unique $touched]] nets routed again"
   }
 }
@@ -91,13 +95,13 @@ if {$violations > 0} {
   error "hold: the router left $violations violations"
 }
 
-extracted_timing 12_hold
+extracted_timing $hold_stage
 set cells_after [standard_cells]
 puts "hold: $cells_before standard cells before, $cells_after after, [expr {$cells_after - $cells_before}] added"
-write_clock_report $build_dir/12_hold_clock.rpt
+write_clock_report $build_dir/${hold_stage}_clock.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
-  > $build_dir/12_hold_setup.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/12_hold_limits.rpt
+  > $build_dir/${hold_stage}_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/${hold_stage}_limits.rpt
 report_design_area
 
 foreach {corner side floor} [list slow max 0 fast min $hold_margin] {
@@ -106,4 +110,4 @@ foreach {corner side floor} [list slow max 0 fast min $hold_margin] {
   }
 }
 
-write_db $build_dir/12_hold.odb
+write_db $build_dir/$hold_stage.odb

@@ -63,6 +63,8 @@ set unbudgeted_inputs {scan_en rst_n cfg_rst_n}
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin 10
 set hold_margin 10
+# the speed grade swaps flavours to this setup margin, in ps
+set vt_swap_margin 15
 
 # routing: detailed routing starts only with every slack above minus this, in ps
 set route_slack_floor 25

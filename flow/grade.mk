@@ -1,0 +1,28 @@
+# the 1 GHz speed grade: the base's routed database with cells swapped to faster
+# flavours on the paths that miss at 1.0 ns, its hold repaired again, and filled
+GRADE_DIR ?= build/rde_1ghz
+GRADE_SDC = sdc/rde_1ghz_func.sdc
+GRADE_SHIFT_SDC = sdc/rde_1ghz_shift.sdc
+GRADE_DESIGN = design_1ghz.json
+GRADE_SIGNOFF_DIR ?= build/signoff/rde_1ghz
+GRADE_ENV = PNR_DIR=$(GRADE_DIR) RDE_SDC=$(GRADE_SDC)
+
+.PHONY: grade
+
+grade: $(GRADE_DIR)/final.def $(GRADE_DIR)/final.gds
+
+$(GRADE_DIR)/13_vt_swap.odb: $(PNR_DIR)/12_hold.odb $(PNR_DIR)/12_hold.spef flow/vt_swap.tcl $(GRADE_SDC) $(PNR_COMMON) $(PNR_CORNERS)
+	mkdir -p $(GRADE_DIR)
+	$(GRADE_ENV) VT_SWAP_ODB=$(PNR_DIR)/12_hold.odb VT_SWAP_SPEF=$(PNR_DIR)/12_hold.spef \
+	  $(PNR_RUN) -log $(GRADE_DIR)/13_vt_swap.log flow/vt_swap.tcl
+
+$(GRADE_DIR)/14_hold.odb $(GRADE_DIR)/14_hold.spef &: $(GRADE_DIR)/13_vt_swap.odb flow/route_hold.tcl $(GRADE_SDC) $(PNR_COMMON) $(PNR_CORNERS)
+	$(GRADE_ENV) HOLD_INPUT=13_vt_swap HOLD_STAGE=14_hold \
+	  $(PNR) -exit -no_init -threads $(ROUTE_THREADS) -log $(GRADE_DIR)/14_hold.log flow/route_hold.tcl
+
+$(GRADE_DIR)/final.odb $(GRADE_DIR)/final.def $(GRADE_DIR)/final.v $(GRADE_DIR)/final_physical.v $(GRADE_DIR)/final.spef &: \
+  $(GRADE_DIR)/14_hold.odb $(GRADE_DIR)/14_hold.spef flow/finish.tcl $(PNR_COMMON)
+	$(GRADE_ENV) FINISH_INPUT=14_hold $(PNR_RUN) -log $(GRADE_DIR)/15_finish.log flow/finish.tcl
+
+$(GRADE_DIR)/final.gds: $(GRADE_DIR)/final.def flow/merge_gds.py flow/settings.tcl
+	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd settings_file=flow/settings.tcl -r flow/merge_gds.py
