@@ -1,11 +1,11 @@
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/grade.mk
 -include flow/views.mk
 -include flow/picture.mk
 -include scripts/checks.mk
 -include tests/unit/unit.mk
 -include eco/eco.mk
--include flow/grade.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL := all
@@ -29,7 +29,7 @@ PLACED_NETLIST = $(PNR_DIR)/placed.v
 # Synthesis and sign-off hold scan_en as the modes say, whatever the layout flow exports.
 HELD_SCAN = env -u RDE_SCAN_EN
 
-.PHONY: synth equiv equiv-placed early early-placed bench
+.PHONY: synth equiv equiv-placed early early-placed early-grade bench
 
 # synthesis
 # The netlist takes the start time of its run, so that an RTL file saved during the run
@@ -58,6 +58,10 @@ early: $(SYN_NETLIST)
 early-placed: $(PLACED_DEF)
 	$(HELD_SCAN) signoff run signoff/rde.toml --early $(PLACED_DEF) --out $(SYN_DIR)/early_placed -j 4
 
+# the speed grade's constraints on the synthesized netlist that it shares with the base
+early-grade: $(SYN_NETLIST)
+	$(HELD_SCAN) signoff run signoff/rde_1ghz.toml --early $(SYN_NETLIST) --out $(SYN_DIR)/early_grade -j 4
+
 # testbench, one run for each plusargs entry
 bench:
 	mkdir -p $(SYN_DIR)/bench
@@ -80,13 +84,15 @@ CI_DIR = build/ci
 ci:
 	mkdir -p $(CI_DIR)
 	$(HELD_SCAN) signoff run signoff/rde.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j 4
+	$(HELD_SCAN) signoff run signoff/rde_1ghz.toml --only lock,design --out $(CI_DIR)/grade -j 4
 	$(MAKE) unit
 	$(MAKE) place
 	$(MAKE) equiv-placed
 	$(MAKE) early-placed
+	$(MAKE) early-grade
 	$(MAKE) check-floorplan
 
-# both revisions: GDS, pictures and views, then every sign-off check and the project's own checks
+# every level: GDS, pictures and views, then every sign-off check and the project's own checks
 FINAL_NETLIST = $(PNR_DIR)/final.v
 FINAL_DEF = $(PNR_DIR)/final.def
 FINAL_SPEF = $(PNR_DIR)/final.spef
@@ -100,19 +106,47 @@ ECO_EAST_SPAN = $(shell sed -n 's/^set east_eco_span {\(.*\)}$$/\1/p' eco/settin
 ECO_CHECKS = CHECKS_DIR=build/checks_eco CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DEF=$(ECO_DIR)/final.def \
   CLOCK_DEF=$(ECO_DIR)/final.def CLOCK_SPEF=$(ECO_DIR)/final.spef TARGET_OPTIONS="--east-span $(ECO_EAST_SPAN)"
 
-.PHONY: all signoff signoff-base signoff-eco checks-base checks-eco
-all: final picture views eco picture-eco views-eco
+# the speed grade's own targets: the base's pins and die, its clock and its latency run at 1.0 ns
+GRADE_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])')
+GRADE_CHECKS = CHECKS_DIR=build/checks_grade CHECK_NETLIST=$(GRADE_DIR)/final.v CHECK_DEF=$(GRADE_DIR)/final.def \
+  CLOCK_DEF=$(GRADE_DIR)/final.def CLOCK_SPEF=$(GRADE_DIR)/final.spef CLOCK_SDC=$(GRADE_SDC) \
+  CORE_PERIOD_NS=$(GRADE_PERIOD_NS) TARGET_OPTIONS="--same-pins $(FINAL_DEF)"
 
-# The two revisions are signed off side by side once the ECO is built; the
-# views are then held to the timing that sign-off has just written.
+# sign-offs at a time, as memory allows
+SIGNOFF_JOBS ?= 2
+
+.PHONY: all signoff signoffs level-checks check-levels signoff-base signoff-eco signoff-grade
+.PHONY: checks-base checks-eco checks-grade
+all: final picture views eco picture-eco views-eco grade picture-grade views-grade
+
+# Every level is built first. The sign-offs then run side by side with the
+# project's checks and the views, and the views are held at the end to the
+# timing that sign-off has just written.
 signoff: final
 	status=0; \
 	$(MAKE) eco || status=1; \
-	$(MAKE) -j 2 signoff-base signoff-eco || status=1; \
-	$(MAKE) checks-base || status=1; \
-	$(MAKE) checks-eco || status=1; \
-	$(MAKE) views check-views || status=1; \
-	$(MAKE) views-eco check-views-eco || status=1; \
+	$(MAKE) grade || status=1; \
+	$(MAKE) level-checks > build/level_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) -j $(SIGNOFF_JOBS) signoffs || status=1; \
+	wait $$checks || status=1; \
+	cat build/level_checks.log; \
+	$(MAKE) check-levels || status=1; \
+	exit $$status
+
+signoffs: signoff-base signoff-eco signoff-grade
+
+level-checks:
+	status=0; \
+	for target in checks-base checks-eco checks-grade views views-eco views-grade; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
+
+check-levels:
+	status=0; \
+	for target in check-views check-views-eco check-views-grade; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
 	exit $$status
 
 signoff-base: final
@@ -125,9 +159,17 @@ signoff-eco: eco
 	$(HELD_SCAN) signoff run signoff/rde_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	  > $(ECO_SIGNOFF_DIR).log 2>&1; status=$$?; cat $(ECO_SIGNOFF_DIR).log; exit $$status
 
+signoff-grade: grade
+	mkdir -p $(dir $(GRADE_SIGNOFF_DIR))
+	$(HELD_SCAN) signoff run signoff/rde_1ghz.toml --out $(GRADE_SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  > $(GRADE_SIGNOFF_DIR).log 2>&1; status=$$?; cat $(GRADE_SIGNOFF_DIR).log; exit $$status
+
 checks-base: final
 	$(MAKE) checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)
 
 checks-eco: eco
 	test -n "$(ECO_EAST_SPAN)"
 	$(MAKE) checks $(ECO_CHECKS)
+
+checks-grade: grade
+	$(MAKE) checks $(GRADE_CHECKS)

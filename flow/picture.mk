@@ -1,9 +1,10 @@
-.PHONY: picture picture-eco
+.PHONY: picture picture-eco picture-grade
 
 ECO_DIR ?= build/eco
 
 picture: doc/images/rde_placed.png doc/images/rde_routed.png
 picture-eco: doc/images/rde_eco_routed.png
+picture-grade: doc/images/rde_1ghz_routed.png
 
 doc/images/rde_placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/picture.tcl
@@ -16,3 +17,4 @@ endef
 
 $(eval $(call routed_picture,$(PNR_DIR)/final.def,doc/images/rde_routed.png))
 $(eval $(call routed_picture,$(ECO_DIR)/final.def,doc/images/rde_eco_routed.png))
+$(eval $(call routed_picture,$(GRADE_DIR)/final.def,doc/images/rde_1ghz_routed.png))

@@ -40,7 +40,7 @@ VIEWS = $(VIEWS_DIR)/rde.gds $(VIEWS_DIR)/rde.lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/
 VIEW_PORTS = $(foreach side,flat model,$(VIEW_CORNERS:%=$(VIEWS_DIR)/ports_$(side)_%.txt))
 VIEW_TIMING = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/timing_$(mode)_SS.txt $(VIEWS_DIR)/timing_$(mode)_FF.txt)
 
-.PHONY: views views-eco check-views check-views-eco
+.PHONY: views views-eco views-grade check-views check-views-eco check-views-grade
 
 views: $(VIEWS) $(VIEW_PORTS) flow/check_views.tcl scripts/views_ports.py
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODES="$(VIEW_MODES)" \
@@ -64,6 +64,21 @@ views-eco:
 check-views-eco:
 	test -n "$(ECO_DIR)" -a -n "$(ECO_SIGNOFF_DIR)"
 	$(MAKE) check-views $(VIEWS_ECO)
+
+# the speed grade, whose abstract must keep the base's outline and pins
+VIEWS_GRADE = VIEW_PNR_DIR=$(GRADE_DIR) VIEWS_DIR=build/views_grade VIEW_FUNC_SDC=$(GRADE_SDC) \
+  VIEW_SHIFT_SDC=$(GRADE_SHIFT_SDC) VIEW_SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR)
+
+views-grade:
+	test -n "$(GRADE_DIR)" -a -n "$(GRADE_SDC)"
+	$(MAKE) build/views_base/rde.lef VIEWS_DIR=build/views_base
+	$(MAKE) views $(VIEWS_GRADE)
+	$(PYTHON) scripts/lef_compare.py --base build/views_base/rde.lef --level build/views_grade/rde.lef \
+	  | tee build/views_grade/lef_compare.rpt; test $${PIPESTATUS[0]} -eq 0
+
+check-views-grade:
+	test -n "$(GRADE_DIR)" -a -n "$(GRADE_SIGNOFF_DIR)"
+	$(MAKE) check-views $(VIEWS_GRADE)
 
 # The clock gates' sequential library loses the when condition of its gated-clock
 # arcs, as in sign-off's own copy. With scan_en held high in shift, the kit's

@@ -120,6 +120,32 @@ def floorplan_items(report, arguments):
                 f"{len(sides['south'])} pins, {len(off_edge)} off the south edge {off_edge[:3]}")
 
 
+def same_pins_item(report, arguments):
+    name = "pins and outline of the base"
+    target = f"every pin on the layer and at the place of {arguments.same_pins}, and the same die"
+    try:
+        base = floorplan.read_def(arguments.same_pins)
+        design = floorplan.read_def(arguments.def_file)
+    except (floorplan.Unreadable, KeyError, ValueError, IndexError) as error:
+        report.skip(name, target, f"cannot read the layouts: {error}")
+        return
+    signals = {pin_name: pin for pin_name, pin in base["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    if not signals:
+        report.skip(name, target, f"no signal pin in {arguments.same_pins}")
+        return
+    moved = []
+    for pin_name, pin in signals.items():
+        other = design["pins"].get(pin_name)
+        if other is None or other["location"] != pin["location"] or other["layers"] != pin["layers"]:
+            moved.append(pin_name)
+    extra = sorted(set(pin_name for pin_name, pin in design["pins"].items()
+                       if pin["use"] not in ("POWER", "GROUND")) - set(signals))
+    same_die = design["die"] == base["die"]
+    report.item(not moved and not extra and same_die, name, target,
+                f"{len(signals)} pins, {len(moved)} moved or missing {moved[:3]}, {len(extra)} added {extra[:3]}, "
+                f"die {'the same' if same_die else 'different'}")
+
+
 def cell_items(report, netlist):
     count_target = f"about {PLANNED_CELLS:,}, within {CELL_RATIO} times either way"
     slvt_target = f"at most {percent(SLVT_SHARE)} of standard cells"
@@ -273,11 +299,15 @@ def main():
     parser.add_argument("--latency-log", required=True, help="log of the testbench's latency run")
     parser.add_argument("--east-span", nargs=2, type=float, default=[0.45, 0.95], metavar=("LOW", "HIGH"),
                         help="share of the east edge that the east link spans; the ECO revision moves it")
+    parser.add_argument("--same-pins", metavar="DEF",
+                        help="layout whose pins and die this one must keep, for a level built on it")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     arguments = parser.parse_args()
 
     report = Report()
     floorplan_items(report, arguments)
+    if arguments.same_pins:
+        same_pins_item(report, arguments)
     cell_items(report, arguments.netlist)
     clock_items(report, arguments.clock_report)
     latency_item(report, arguments.latency_log)

@@ -6,6 +6,7 @@ CHECK_NETLIST ?= $(PLACED_NETLIST)
 CHECK_DEF ?= $(PLACED_DEF)
 CLOCK_DEF ?= $(PNR_DIR)/final.def
 CLOCK_SPEF ?=
+CLOCK_SDC ?= sdc/rde_func.sdc
 # options of the targets check for a revision whose targets differ, such as the ECO's east span
 TARGET_OPTIONS ?=
 
@@ -62,7 +63,7 @@ check-targets:
 	  echo "design.json lists no run with +test=latency" > $(CHECKS_DIR)/latency.log; \
 	fi
 	if [ -f "$(CLOCK_DEF)" ]; then \
-	  $(HELD_SCAN) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(CHECKS_DIR)/clock_tree.rpt \
+	  $(HELD_SCAN) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_REPORT=$(CHECKS_DIR)/clock_tree.rpt \
 	    timeout 1800 $(OPENROAD) -exit -no_init -threads 4 scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree.log 2>&1 \
 	    || echo "failed $(CHECKS_DIR)/clock_tree.log" > $(CHECKS_DIR)/clock_tree.rpt; \
 	else \

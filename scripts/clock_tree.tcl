@@ -34,7 +34,7 @@ if {!$built} {
 
 source flow/libraries.tcl
 set ::clock_tree_built 1
-read_sdc sdc/rde_func.sdc
+read_sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "sdc/rde_func.sdc"}]
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
