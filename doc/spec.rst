@@ -491,6 +491,66 @@ Its own port entries carry the 610 ps and 590 ps budgets, but the sign-off comma
 ``scripts/eco_budgets.py`` therefore reads the functional constraints as the timer holds them and fails unless every west input has 610 ps, every east output 590 ps, ``in_ready`` and ``out_ready`` 470 ps, and every minimum 0 ps.
 ``scripts/eco_pins.py`` checks the moved pins against the base, and ``make eco-equiv`` proves the ECO netlist equal to the RTL.
 
+Speed grade
+-----------
+
+The speed grade ``rde_1ghz`` is the base revision closed at 1 GHz (1.000 ns) at SS, 0.63 V, 100 C, for the chip's faster bin, which takes it in place of the base without a change to the chip floorplan.
+Its function, outline, pins and pin order, port budgets, the 20 macros and ``KEY_BYTES`` (15) are the base's.
+Latency stays 8 cycles and the throughput one pass a cycle, so both scale with the clock.
+The 850 MHz revisions are not changed by it.
+
+Clocking and budgets
+^^^^^^^^^^^^^^^^^^^^
+
+The grade keeps the base's uncertainty (35 ps setup, 8 ps hold), its 5% derate on cells and nets, and the 10% derate on the macros' typical-only views.
+Its constraints (``sdc/rde_1ghz_func.sdc``, ``sdc/rde_1ghz_shift.sdc``) differ from the base's only in the clock period and the crossing and reset bounds, which are one core period.
+The port budgets stay in picoseconds, so the 470 ps of each link now take 47% of the period, and the port registers must be clocked within 50 ps of the mean arrival.
+
+==================================  ==============  ===============  ======================================
+Path                                Budget outside  Period           Left inside (less setup uncertainty)
+==================================  ==============  ===============  ======================================
+west inputs, east outputs           470 ps          1.000 ns         495 ps
+``in_ready``, ``out_ready``         470 ps          1.000 ns         495 ps
+register port                       3.5 ns          10 ns            6.465 ns
+scan ports in shift                 3.0 ns          10 ns            6.965 ns
+clock crossings, reset assertion    max delay       1.000 ns         no hold check
+==================================  ==============  ===============  ======================================
+
+An SRAM read takes 218 ps from its clock in the macros' Liberty, 240 ps under the 10% derate, which leaves about 725 ps from a macro's output to the next register.
+An SRAM input must arrive 50 ps before the macro's clock, which leaves about 915 ps from the launching register.
+The 50 ps of library hold at every SRAM input is the same as in the base.
+
+Two paths must close in one cycle at 1.000 ns, as at 1.176 ns, because one park and one resume issue every cycle:
+
+- the allocator's grant and retire, a find-first over the 256-bit free vector and its update;
+- the oldest-head pick, the nine-way wrap-aware stamp compare and select, with the pop of the chosen list and the update of the packet and credit counts.
+
+Closure
+^^^^^^^
+
+The grade is built on the base's routed database after its post-route hold stage (``build/pnr/12_hold.odb``) and its extracted parasitics, so the placement, routing and clock tree are the base's.
+RVT stays the default flavour.
+``make grade`` runs three steps into ``build/rde_1ghz``:
+
+===========  ================================================================================================
+Step         Work
+===========  ================================================================================================
+flavour      paths under a 15 ps setup margin at 1.000 ns get faster cells of the same footprint, RVT to
+             LVT first and LVT to SLVT only where LVT does not close the path, then every swapped cell whose
+             paths keep the margin is stepped back down
+hold         the post-route hold stage of the base, on the new database
+finish       fill, supply connections, final DEF, netlist, SPEF and GDS
+===========  ================================================================================================
+
+A swap changes only the cell's threshold implant, since the three flavours share their layouts and pins, so no wire is routed again.
+The swap takes, on each of the worst paths, the slowest cell of the lowest flavour on that path, so that no LVT cell on a path goes to SLVT while an RVT cell remains on it.
+Cells behind the RTL's wrappers (clock gates and synchronizers) and the clock tree keep their flavour.
+The flavour step's setup margin is 5 ps above the flow's setup margin, because the flow's extraction read up to 9 ps less slack than sign-off's at 1.176 ns and the hold stage may still add buffers.
+
+At most 32% of the standard cells may be SLVT, as in the base.
+``signoff/rde_1ghz.toml`` includes the grade's locked limits, whose SRAM powers are the base's full-rate figures scaled to 1 GHz (2.942 mW per 256x128, 2.118 mW per 256x64 and 64x256, 1.177 mW per 256x32 and 128x64), and keeps the base's ports, pin shapes and order, outline, clock tree and logic under ``[frozen]`` from ``build/pnr/final.def``.
+The targets check also holds every pin and the die to the base's final DEF, and the grade's LEF abstract is compared with the base's for outline and pins.
+
 Targets
 -------
 
@@ -500,6 +560,7 @@ The testbench checks every run against the reference model (``tb/rde_model.sv``)
 Target                          Limit                            Measured by
 ==============================  ===============================  =============================================
 core clock                      1.176 ns at SS, hold also at FF  sign-off timing, every mode and corner
+core clock, speed grade         1.000 ns at SS, hold also at FF  sign-off timing of ``rde_1ghz``
 throughput                      pass rate at least 99.5%         workload run, ``FIGURE pass_rate_pct``
 one-pass latency                at most 11 cycles                latency run alone,
                                                                  ``FIGURE single_pass_latency_cycles``

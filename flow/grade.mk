@@ -26,3 +26,22 @@ $(GRADE_DIR)/final.odb $(GRADE_DIR)/final.def $(GRADE_DIR)/final.v $(GRADE_DIR)/
 
 $(GRADE_DIR)/final.gds: $(GRADE_DIR)/final.def flow/merge_gds.py flow/settings.tcl
 	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd settings_file=flow/settings.tcl -r flow/merge_gds.py
+
+# the base's routed database timed at the grade's clock, as sign-off holds scan_en,
+# with its missing endpoints sorted by path class
+.PHONY: grade-trial
+grade-trial: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef scripts/endpoint_slack.tcl scripts/endpoint_classes.py $(GRADE_SDC)
+	mkdir -p $(GRADE_DIR)/trial
+	$(HELD_SCAN) ENDPOINT_ODB=$(PNR_DIR)/final.odb ENDPOINT_SPEF=$(PNR_DIR)/final.spef ENDPOINT_SDC=$(GRADE_SDC) \
+	  ENDPOINT_OUT=$(GRADE_DIR)/trial/endpoints.txt $(PNR_RUN) -log $(GRADE_DIR)/trial/endpoints.log scripts/endpoint_slack.tcl
+	$(PYTHON) scripts/endpoint_classes.py $(GRADE_DIR)/trial/endpoints.txt | tee $(GRADE_DIR)/trial/classes.rpt
+
+# leakage by flavour of the base and the grade, at the power corner and at SS
+.PHONY: grade-leakage
+grade-leakage: $(foreach level,$(PNR_DIR) $(GRADE_DIR),$(level)/leakage_TT.rpt $(level)/leakage_SS.rpt)
+
+%/leakage_TT.rpt %/leakage_SS.rpt &: %/final.odb scripts/leakage.tcl flow/settings.tcl
+	for corner in TT SS; do \
+	  LEAKAGE_ODB=$*/final.odb LEAKAGE_CORNER=$$corner LEAKAGE_OUT=$*/leakage_$$corner.rpt PNR_DIR=$* \
+	    $(PNR_RUN) -log $*/leakage_$$corner.log scripts/leakage.tcl || exit 1; \
+	done

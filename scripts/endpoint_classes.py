@@ -11,7 +11,7 @@ MACRO = re.compile(r"\.u_macro/")
 CLASSES = [
     ("port", "port paths"),
     ("sram_read", "SRAM reads"),
-    ("sram_write", "SRAM writes"),
+    ("sram_write", "SRAM writes and addresses"),
     ("allocator", "allocator grant and retire"),
     ("pick", "oldest-head pick"),
     ("other", "other register to register"),
@@ -57,9 +57,10 @@ def main():
         worst = f"{found[0][0]:.1f}" if found else "-"
         print(f"{title:<30} {len(found):>9} {worst:>9} {sum(p[0] for p in found):>10.1f}")
     print(f"{'all':<30} {total:>9}")
+    print(f"{'class':<10} {'slack':>7} {'pins':>4} path")
     for key, title in CLASSES:
         for slack, start, end, stages in sorted(paths[key])[:args.worst]:
-            print(f"{key:<10} {slack:7.1f} {stages // 2:3d} {start} -> {end}")
+            print(f"{key:<10} {slack:7.1f} {stages:4d} {start} -> {end}")
 
 
 if __name__ == "__main__":
