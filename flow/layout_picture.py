@@ -1,4 +1,5 @@
-"""Draws a routed DEF as a PNG picture (klayout -zz -rd def_file= -rd picture_file= -rd settings_file=)."""
+"""Draws a routed DEF as a PNG picture (klayout -zz -rd def_file= -rd picture_file= -rd settings_file=,
+and -rd swap_file= to mark the cells that changed flavour)."""
 
 import os
 import re
@@ -28,6 +29,9 @@ MACRO_FRAME = 0x1e2228
 DIE_COLOR = 0x303030
 TEXT_COLOR = 0x202020
 LINK_COLORS = {"west": 0xe8541c, "east": 0x1c64e8}
+SWAP_COLORS = {"L": 0xd6249f, "SL": 0xe81c1c}
+SWAP_NAMES = {"L": "swapped to LVT", "SL": "swapped to SLVT"}
+SWAP_MARK_UM = 1.6
 
 
 def read_settings(path):
@@ -60,6 +64,38 @@ def read_sizes(lef_files):
                 elif name and words == ["END", name]:
                     name = None
     return sizes
+
+
+def read_swaps(path):
+    """Flavour of each swapped cell, from lines of instance name, old and new flavour."""
+    swaps = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) != 3 or words[2] not in SWAP_COLORS:
+                fail(f"picture: {path}:{number}: unparsed line: {line.rstrip()}")
+            swaps[words[0]] = words[2]
+    if not swaps:
+        fail(f"picture: no swapped cell in {path}")
+    return swaps
+
+
+def def_places(path, names):
+    """Lower-left corner and master of the named components of a DEF, in um."""
+    places = {}
+    scale = None
+    component = re.compile(r"^-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+                continue
+            match = component.match(line.strip())
+            if match and scale:
+                name = match.group(1).replace("\\", "")
+                if name in names:
+                    places[name] = (match.group(2), int(match.group(3)) / scale, int(match.group(4)) / scale)
+    return places
 
 
 def text_shape(string, dbu, height, rotation, anchor):
@@ -181,18 +217,43 @@ def main():
         top.shapes(link_layers[side]).insert(text_shape(f"{side} link", dbu, TEXT_HEIGHT, 90, anchor))
         print(f"picture: {side} link, {len(positions)} pins from {low:.2f} to {high:.2f} um ({share_low:.1f} to {share_high:.1f}% of the edge)")
 
+    # a square mark on each cell that changed flavour, when a list of them is given
+    swap_layers = {}
+    swap_file = globals().get("swap_file", "")
+    if swap_file:
+        swaps = read_swaps(swap_file)
+        places = def_places(def_file, set(swaps))
+        missing = sorted(set(swaps) - set(places))
+        if missing:
+            fail(f"picture: {len(missing)} swapped cells not placed in {def_file}, such as {missing[0]}")
+        for flavour in SWAP_COLORS:
+            swap_layers[flavour] = layout.layer(db.LayerInfo(f"SWAP_{flavour}"))
+        for name, flavour in swaps.items():
+            master, x, y = places[name]
+            width, height = sizes[master]
+            centre = db.DPoint(x + width / 2, y + height / 2)
+            half = SWAP_MARK_UM / 2
+            top.shapes(swap_layers[flavour]).insert(db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+        counts = {flavour: sum(1 for value in swaps.values() if value == flavour) for flavour in SWAP_COLORS}
+        print(f"picture: {counts['L']} cells marked as swapped to LVT, {counts['SL']} to SLVT")
+
     # legend under the die, with a solid key for each routing layer
     text_layer = layout.layer(db.LayerInfo("TEXT"))
     keys = {name: layout.layer(db.LayerInfo(f"KEY_{name}")) for name in routing_layers}
     legend = [("standard cells", cell_layer), ("macros", macro_layer)] + list(keys.items())
+    legend += [(SWAP_NAMES[flavour], index) for flavour, index in swap_layers.items()]
     x = die.left
     y = die.bottom - 4.0 - TEXT_HEIGHT / 2
     for name, index in legend:
-        top.shapes(index).insert(db.DBox(x, y - TEXT_HEIGHT / 2, x + TEXT_HEIGHT, y + TEXT_HEIGHT / 2))
         words = text_shape(name, dbu, TEXT_HEIGHT * 0.8, 0, db.DPoint(0, 0))
         width = words.bbox().width() * dbu
+        if x + TEXT_HEIGHT * 1.5 + width > die.right:
+            x = die.left
+            y -= TEXT_HEIGHT * 1.8
+        top.shapes(index).insert(db.DBox(x, y - TEXT_HEIGHT / 2, x + TEXT_HEIGHT, y + TEXT_HEIGHT / 2))
         top.shapes(text_layer).insert(words.moved(round((x + TEXT_HEIGHT * 1.5 + width / 2) / dbu), round(y / dbu)))
         x += TEXT_HEIGHT * 1.5 + width + 3 * TEXT_HEIGHT
+    legend_bottom = y - TEXT_HEIGHT
 
     # styles, bottom to top: cells, routing, macros in a see-through stipple, die edge, links
     view = lay.LayoutView()
@@ -212,6 +273,7 @@ def main():
     styles += [(macro_layer, MACRO_COLOR, MACRO_FRAME, 2), (die_layer, DIE_COLOR, DIE_COLOR, 1)]
     styles += [(link_layers[side], LINK_COLORS[side], LINK_COLORS[side], 0) for side in link_layers]
     styles += [(keys[name], ROUTING_COLORS[name], ROUTING_COLORS[name], 0) for name in routing_layers]
+    styles += [(index, SWAP_COLORS[flavour], SWAP_COLORS[flavour], 0) for flavour, index in swap_layers.items()]
     styles += [(text_layer, TEXT_COLOR, TEXT_COLOR, 0)]
     for index, fill, frame, stipple in styles:
         info = layout.get_info(index)
@@ -226,6 +288,8 @@ def main():
     # Three samples a pixel with lines one sample wide, so that the dense
     # routing of the core does not cover the cells and macros below it.
     area = die.enlarged(MARGIN, MARGIN * die.height() / die.width())
+    if legend_bottom < area.bottom:
+        area = db.DBox(area.left, legend_bottom - 2.0, area.right, area.top)
     height = round(PICTURE_WIDTH * area.height() / area.width())
     view.save_image_with_options(picture_file, PICTURE_WIDTH, height, 1, 3, 0, area, False)
     print(f"picture: {macro_count} macros, {PICTURE_WIDTH} x {height} pixels, written to {picture_file}")
