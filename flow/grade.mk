@@ -27,14 +27,16 @@ $(GRADE_DIR)/final.odb $(GRADE_DIR)/final.def $(GRADE_DIR)/final.v $(GRADE_DIR)/
 $(GRADE_DIR)/final.gds: $(GRADE_DIR)/final.def flow/merge_gds.py flow/settings.tcl
 	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd settings_file=flow/settings.tcl -r flow/merge_gds.py
 
-# the base's routed database timed at the grade's clock, as sign-off holds scan_en,
-# with its missing endpoints sorted by path class
+# a level's final database timed at the grade's clock, as sign-off holds scan_en, with
+# its missing endpoints sorted by path class: the base's by default, for the trial
+TRIAL_DIR ?= $(PNR_DIR)
+
 .PHONY: grade-trial
-grade-trial: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef scripts/endpoint_slack.tcl scripts/endpoint_classes.py $(GRADE_SDC)
-	mkdir -p $(GRADE_DIR)/trial
-	$(HELD_SCAN) ENDPOINT_ODB=$(PNR_DIR)/final.odb ENDPOINT_SPEF=$(PNR_DIR)/final.spef ENDPOINT_SDC=$(GRADE_SDC) \
-	  ENDPOINT_OUT=$(GRADE_DIR)/trial/endpoints.txt $(PNR_RUN) -log $(GRADE_DIR)/trial/endpoints.log scripts/endpoint_slack.tcl
-	$(PYTHON) scripts/endpoint_classes.py $(GRADE_DIR)/trial/endpoints.txt | tee $(GRADE_DIR)/trial/classes.rpt
+grade-trial: $(TRIAL_DIR)/final.odb $(TRIAL_DIR)/final.spef scripts/endpoint_slack.tcl scripts/endpoint_classes.py $(GRADE_SDC)
+	mkdir -p $(TRIAL_DIR)/trial_1ghz
+	$(HELD_SCAN) ENDPOINT_ODB=$(TRIAL_DIR)/final.odb ENDPOINT_SPEF=$(TRIAL_DIR)/final.spef ENDPOINT_SDC=$(GRADE_SDC) \
+	  ENDPOINT_OUT=$(TRIAL_DIR)/trial_1ghz/endpoints.txt $(PNR_RUN) -log $(TRIAL_DIR)/trial_1ghz/endpoints.log scripts/endpoint_slack.tcl
+	$(PYTHON) scripts/endpoint_classes.py $(TRIAL_DIR)/trial_1ghz/endpoints.txt | tee $(TRIAL_DIR)/trial_1ghz/classes.rpt
 
 # leakage by flavour of the base and the grade, at the power corner and at SS
 .PHONY: grade-leakage

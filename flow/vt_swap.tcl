@@ -96,6 +96,9 @@ foreach inst [get_cells *] {
   }
 }
 set slack_before [worst_setup]
+write_slack_report $build_dir/13_vt_swap_before_slack.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $build_dir/13_vt_swap_before_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $build_dir/13_vt_swap_before_hold.rpt
 puts "vt swap: worst setup [format %.1f $slack_before] ps, cells [flavour_counts]"
 
 # LVT first, then SLVT where LVT does not close the path

@@ -1,7 +1,7 @@
 Speed grade: trial timing at 1.000 ns
 =====================================
 
-Run: ``make grade-trial`` at commit 756a52e.
+Run: ``make grade-trial`` at commit 756a52e (the same rule, which later writes into ``build/pnr/trial_1ghz``).
 It reads the base's final database and the flow's extracted parasitics (``build/pnr/final.odb``, ``final.spef``, the layout of release 1.0, final DEF SHA-256 04713fb4), applies ``sdc/rde_1ghz_func.sdc`` with ``scan_en`` held low as sign-off holds it, and lists every endpoint whose setup slack at SS is below zero (``scripts/endpoint_slack.tcl``).
 ``scripts/endpoint_classes.py`` sorts them by the class of their worst path.
 
