@@ -120,8 +120,8 @@ SIGNOFF_JOBS ?= 2
 all: final picture views eco picture-eco views-eco grade picture-grade views-grade
 
 # Every level is built first. The sign-offs then run side by side with the
-# project's checks and the views, and the views are held at the end to the
-# timing that sign-off has just written.
+# project's checks and the views, which only read the built levels, and the
+# views are held at the end to the timing that sign-off has just written.
 signoff: final
 	status=0; \
 	$(MAKE) eco || status=1; \
@@ -154,7 +154,7 @@ signoff-base: final
 	$(HELD_SCAN) signoff run signoff/rde.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_DIR).log 2>&1; status=$$?; cat $(SIGNOFF_DIR).log; exit $$status
 
-signoff-eco: eco
+signoff-eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
 	mkdir -p $(dir $(ECO_SIGNOFF_DIR))
 	$(HELD_SCAN) signoff run signoff/rde_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	  > $(ECO_SIGNOFF_DIR).log 2>&1; status=$$?; cat $(ECO_SIGNOFF_DIR).log; exit $$status
@@ -167,7 +167,7 @@ signoff-grade: grade
 checks-base: final
 	$(MAKE) checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)
 
-checks-eco: eco
+checks-eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef
 	test -n "$(ECO_EAST_SPAN)"
 	$(MAKE) checks $(ECO_CHECKS)
 

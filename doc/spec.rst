@@ -545,6 +545,7 @@ finish       fill, supply connections, final DEF, netlist, SPEF and GDS
 A swap changes only the cell's threshold implant, since the three flavours share their layouts and pins, so no wire is routed again.
 The swap takes, on each of the worst paths, the slowest cell of the lowest flavour on that path, so that no LVT cell on a path goes to SLVT while an RVT cell remains on it.
 Cells behind the RTL's wrappers (clock gates and synchronizers) and the clock tree keep their flavour.
+So do the flip-flops, because the swap walks each path from the launching register's output and never takes its clock-to-output delay, which keeps the hold of every register's fan-out as in the base.
 The flavour step's setup margin is 5 ps above the flow's setup margin, because the flow's extraction read up to 9 ps less slack than sign-off's at 1.176 ns and the hold stage may still add buffers.
 
 At most 32% of the standard cells may be SLVT, as in the base.

@@ -17,7 +17,8 @@ proc flavour_of {master} {
 }
 
 # Cells behind the RTL's wrappers (clock gates, synchronizers) keep their
-# flavour. The clock tree is never on a data path, so it keeps its own too.
+# flavour. The clock tree is never on a data path, and a path's points begin
+# at the launching register's output, so the tree and the registers keep theirs.
 proc swappable {inst} {
   set name [get_full_name $inst]
   if {[string match *.u_cell $name]} {
