@@ -5,6 +5,8 @@ Tvertsa-RDE is delivered as a flat hard block, one instance for each of the NIC'
 The parser drives its west edge, the deparser takes its east edge, and the register port, scan, clocks and resets enter on the south edge.
 Two revisions are delivered: the base, for the chip's trial assembly, and the ECO revision, in which the east link moves south and the link budgets are tightened.
 Both revisions have the same function and the same ports, and the ECO revision keeps the base clock tree cell for cell.
+The speed grade ``rde_1ghz`` is the base revision closed at 1 GHz for the chip's faster bin.
+It has the base's pins, outline, clock tree and port budgets, so it takes the base's place in the chip floorplan unchanged, and only the chip's clock and its own timing views differ.
 
 The ports and their protocol are given in the Interface chapter (``doc/interface.rst``), and the design, floorplan and budgets in the specification (``doc/spec.rst``).
 
@@ -13,6 +15,7 @@ Views
 
 The views of each revision are built by make from its routed database into a folder of their own.
 ``make views`` builds the base views in ``build/views_base`` from ``build/pnr``, and ``make views-eco`` builds those of the ECO revision in ``build/views_eco`` from ``build/eco``, once the ECO's own rules have brought that database up to date.
+``make views-grade`` builds those of the speed grade in ``build/views_grade`` from ``build/rde_1ghz``, and fails unless its LEF abstract has the base's outline and every pin of the base's abstract with the same shapes and direction (``scripts/lef_compare.py``).
 The database, the folder and the two SDC files of a revision are the variables ``VIEW_PNR_DIR``, ``VIEWS_DIR``, ``VIEW_FUNC_SDC`` and ``VIEW_SHIFT_SDC`` of ``flow/views.mk``.
 Every file in the folder is generated, and the runs that built both revisions' views are recorded in ``runs/09_views.rst``.
 
@@ -29,7 +32,8 @@ SDC              ``rde_func.sdc``, ``rde_shift.sdc``  standalone constraints, on
 pin order        ``rde_pins.txt``                     every signal pin with its edge, order, layer and centre
 ===============  ===================================  ============================================================================
 
-``make views`` also checks the form of every view and compares each Liberty view with the flat block, and ``make check-views`` (``make check-views-eco``) compares the views' own timing with a sign-off run of the same layout.
+``make views`` also checks the form of every view and compares each Liberty view with the flat block, and ``make check-views`` (``make check-views-eco``, ``make check-views-grade``) compares the views' own timing with a sign-off run of the same layout.
+The speed grade's SDC files are its own, at 1.000 ns, and its Liberty views are timed with them.
 The SRAM macros have typical-only timing views, so every delay in the block's Liberty that passes through a macro is an estimate carrying a 10% derate.
 
 Clock insertion delay
@@ -39,16 +43,18 @@ The port budgets count from the mean clock arrival at the block's registers, so 
 It is measured from the ``clk`` and ``cfg_clk`` pins to the register clock pins, midway between early and late arrival under the 5% derate, with SRAMs and clock gates left out.
 The figures below come from the views built on the sign-off extraction (``VIEW_EXTRACT=1``, see Parasitics) in the runs of ``runs/09_views.rst``, and the finish stage's SPEF gives ``clk`` 1.4 to 1.9 ps less.
 
-=============  ======  ===========  ===========
-Clock          Corner  Base (ps)    ECO (ps)
-=============  ======  ===========  ===========
-``clk``        SS      248.9        248.9
-``clk``        TT      184.7        184.7
-``clk``        FF      149.5        149.5
-``cfg_clk``    SS      106.0        106.0
-``cfg_clk``    TT      77.2         77.2
-``cfg_clk``    FF      61.4         61.4
-=============  ======  ===========  ===========
+=============  ======  ===========  ===========  =============
+Clock          Corner  Base (ps)    ECO (ps)     1 GHz (ps)
+=============  ======  ===========  ===========  =============
+``clk``        SS      248.9        248.9        248.9
+``clk``        TT      184.7        184.7        184.7
+``clk``        FF      149.5        149.5        149.5
+``cfg_clk``    SS      106.0        106.0        106.0
+``cfg_clk``    TT      77.2         77.2         77.2
+``cfg_clk``    FF      61.4         61.4         61.4
+=============  ======  ===========  ===========  =============
+
+The speed grade keeps the base's clock tree, so its insertion delays are the base's (``rde_func_clocks.txt`` of ``build/views_grade``, from the run of ``runs/14_grade_closure.rst``).
 
 Constraints
 ~~~~~~~~~~~
@@ -138,6 +144,7 @@ The chip must therefore balance its own clock to the block's mean insertion dela
 
 ``out_ready`` drives the clock-gate enable of the block's output register.
 Its budget, like that of ``in_ready``, is the same in both revisions.
+The speed grade has the base's budgets in picoseconds, so at 1.000 ns the chip's side of each link keeps the same 470 ps, and the block's side shrinks to 495 ps less its own uncertainty.
 
 Pins
 ----
@@ -156,6 +163,8 @@ The block's static IR drop is held to 3% of the supply on each rail, measured fr
 The chip grid's drop up to those pins adds to it, so the chip must hold its own drop at this block to its total limit less 3%.
 The SRAMs are counted at full rate, 40.4 mW in all.
 On the testbench's workload run at 850 MHz, sign-off gives the block 108.0 mW in both revisions, 91.7 mW of it in the macros as their Liberty and the assumed full-rate figures state, so the figure is an estimate (``runs/12_release.rst``).
+The speed grade is held to the same 3% with the SRAM powers scaled to 1 GHz (47.5 mW in all), and on the same workload at 1 GHz sign-off gives it 125.5 mW, 107.4 mW of it in the macros, with a static drop of 2.00% on the worst rail (``runs/14_grade_closure.rst``).
+Its leakage is 2.59 mW at TT, nearly all of it the macros' typical figure, and its 292 cells of faster flavours add 0.57 uW to the standard cells' 11.9 uW.
 
 Scan
 ----
