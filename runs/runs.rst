@@ -24,4 +24,6 @@ DRC draws of the base       15         DRC alone         \-      \-     \-      
 hand-off views, both        15         views             +98.1   0      +12.2   \-        \-     \-           09_views.rst
 release 1.0, base           15         sign-off          +98.1   0      +12.2   0         0      9,481        12_release.rst
 release 1.0, ECO            15         sign-off          +84.5   0      +12.2   0         0      9,481        12_release.rst
+1 GHz trial, base layout    15         timing, 1.000 ns  -86.7   -7018  +15.0   \-        \-     9,481        13_grade_trial.rst
+1 GHz grade, flavour step   15         sign-off          +19.7   0      +12.2   0         0      9,481        14_grade_closure.rst
 ==========================  =========  ================  ======  =====  ======  ========  =====  ===========  ==========================
