@@ -546,7 +546,7 @@ A swap changes only the cell's threshold implant, since the three flavours share
 The swap takes, on each of the worst paths, the slowest cell of the lowest flavour on that path, so that no LVT cell on a path goes to SLVT while an RVT cell remains on it.
 Cells behind the RTL's wrappers (clock gates and synchronizers) and the clock tree keep their flavour.
 So do the flip-flops, because the swap walks each path from the launching register's output and never takes its clock-to-output delay, which keeps the hold of every register's fan-out as in the base.
-The flavour step's setup margin is 5 ps above the flow's setup margin, because the flow's extraction read up to 9 ps less slack than sign-off's at 1.176 ns and the hold stage may still add buffers.
+The flavour step works to a setup margin of 15 ps, 5 ps above the flow's, because the hold stage after it may still add buffers and resize cells on paths that the swaps have made faster.
 
 At most 32% of the standard cells may be SLVT, as in the base.
 ``signoff/rde_1ghz.toml`` includes the grade's locked limits, whose SRAM powers are the base's full-rate figures scaled to 1 GHz (2.942 mW per 256x128, 2.118 mW per 256x64 and 64x256, 1.177 mW per 256x32 and 128x64), and keeps the base's ports, pin shapes and order, outline, clock tree and logic under ``[frozen]`` from ``build/pnr/final.def``.

@@ -38,6 +38,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--map", action="store_true", help="print the die's windows, north up, with the number of draws that checked each")
+    parser.add_argument("--columns", nargs=2, type=int, metavar=("FIRST", "LAST"),
+                        help="also count the windows of these columns, west to east from 0, such as the east edge")
     parser.add_argument("folders", nargs="+", type=pathlib.Path)
     args = parser.parse_args()
 
@@ -65,6 +67,16 @@ def main():
         seen |= windows
         print(f"{folder}: {len(windows)} windows, {len(new)} not seen before, {len(seen)} of {total} in all")
     print(f"distinct windows: {len(seen)} of {total} ({100.0 * len(seen) / total:.1f}%)")
+    if args.columns:
+        first, last = args.columns
+        if not 0 <= first <= last < columns:
+            sys.exit(f"columns {first} to {last} are not within 0 to {columns - 1}")
+        band = {(column, row) for column in range(first, last + 1) for row in range(rows)}
+        print(f"columns {first} to {last}: {len(band & seen)} of {len(band)} windows "
+              f"({100.0 * len(band & seen) / len(band):.1f}%)")
+        missing = sorted(band - seen, key=lambda window: (window[1], window[0]))
+        if missing:
+            print("not checked (column, row from the south): " + " ".join(f"{c},{r}" for c, r in missing))
     if args.map:
         for row in reversed(range(rows)):
             print("".join(str(min(draws[(column, row)], 9)) if (column, row) in draws else "." for column in range(columns)))
