@@ -6,6 +6,7 @@ union over all folders given is counted against the die's windows.
 import argparse
 import math
 import pathlib
+import re
 import statistics
 import sys
 
@@ -34,12 +35,56 @@ def window_of(path, columns, rows, width, height):
     return int(x // (width / columns)), int(y // (height / rows))
 
 
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+
+
+def def_components(path):
+    """Master, place and orientation of every placed cell of a DEF but fill and taps, in um."""
+    scale = None
+    cells = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+                continue
+            match = COMPONENT.match(line)
+            if match and not PHYSICAL.match(match.group(2)):
+                if scale is None:
+                    sys.exit(f"{path}: components before UNITS DISTANCE MICRONS")
+                name, master, x, y, orient = match.groups()
+                cells[name] = (master, int(x) / scale, int(y) / scale, orient)
+    if not cells:
+        sys.exit(f"{path}: no placed cell")
+    return cells
+
+
+def changed_windows(base_def, level_def, columns, rows, width, height):
+    """Windows that hold a cell added, resized or moved, at its new place, or one removed
+    or moved away, at its old place."""
+    base = def_components(base_def)
+    level = def_components(level_def)
+    places = []
+    for name, cell in level.items():
+        if base.get(name) != cell:
+            places.append(cell[1:3])
+            if name in base and base[name][1:3] != cell[1:3]:
+                places.append(base[name][1:3])
+    places += [cell[1:3] for name, cell in base.items() if name not in level]
+    windows = {(min(int(x // (width / columns)), columns - 1), min(int(y // (height / rows)), rows - 1))
+               for x, y in places}
+    changed = sum(1 for name, cell in level.items() if base.get(name) != cell) + sum(1 for name in base if name not in level)
+    return changed, windows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--map", action="store_true", help="print the die's windows, north up, with the number of draws that checked each")
     parser.add_argument("--columns", nargs=2, type=int, metavar=("FIRST", "LAST"),
                         help="also count the windows of these columns, west to east from 0, such as the east edge")
+    parser.add_argument("--changed", nargs=2, metavar=("BASE_DEF", "DEF"),
+                        help="also count the windows that hold a cell changed between two layouts")
     parser.add_argument("folders", nargs="+", type=pathlib.Path)
     args = parser.parse_args()
 
@@ -75,6 +120,15 @@ def main():
         print(f"columns {first} to {last}: {len(band & seen)} of {len(band)} windows "
               f"({100.0 * len(band & seen) / len(band):.1f}%)")
         missing = sorted(band - seen, key=lambda window: (window[1], window[0]))
+        if missing:
+            print("not checked (column, row from the south): " + " ".join(f"{c},{r}" for c, r in missing))
+    if args.changed:
+        changed, windows = changed_windows(*args.changed, columns, rows, width, height)
+        if not changed:
+            sys.exit(f"no cell changed between {args.changed[0]} and {args.changed[1]}")
+        print(f"windows with a changed cell: {len(windows & seen)} of {len(windows)} checked "
+              f"({100.0 * len(windows & seen) / len(windows):.1f}%), {changed} cells changed")
+        missing = sorted(windows - seen, key=lambda window: (window[1], window[0]))
         if missing:
             print("not checked (column, row from the south): " + " ".join(f"{c},{r}" for c, r in missing))
     if args.map:
