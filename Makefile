@@ -99,7 +99,7 @@ FINAL_SPEF = $(PNR_DIR)/final.spef
 SIGNOFF_DIR = build/signoff/rde
 # --record after a change that moves the main figures, to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 12
 
 # the ECO revision's own targets for the project's checks
 ECO_EAST_SPAN = $(shell sed -n 's/^set east_eco_span {\(.*\)}$$/\1/p' eco/settings.tcl)
@@ -112,8 +112,9 @@ GRADE_CHECKS = CHECKS_DIR=build/checks_grade CHECK_NETLIST=$(GRADE_DIR)/final.v 
   CLOCK_DEF=$(GRADE_DIR)/final.def CLOCK_SPEF=$(GRADE_DIR)/final.spef CLOCK_SDC=$(GRADE_SDC) \
   CORE_PERIOD_NS=$(GRADE_PERIOD_NS) TARGET_OPTIONS="--same-pins $(FINAL_DEF)"
 
-# sign-offs at a time, as memory allows
-SIGNOFF_JOBS ?= 2
+# Sign-offs run one at a time: two side by side on a 47 GB machine were killed
+# for memory twice, each run holding about 10 GB and its largest step 13.6 GB.
+SIGNOFF_JOBS ?= 1
 
 .PHONY: all signoff signoffs level-checks check-levels signoff-base signoff-eco signoff-grade
 .PHONY: checks-base checks-eco checks-grade
