@@ -26,4 +26,8 @@ release 1.0, base           15         sign-off          +98.1   0      +12.2   
 release 1.0, ECO            15         sign-off          +84.5   0      +12.2   0         0      9,481        12_release.rst
 1 GHz trial, base layout    15         timing, 1.000 ns  -86.7   -7018  +15.0   \-        \-     9,481        13_grade_trial.rst
 1 GHz grade, flavour step   15         sign-off          +19.7   0      +12.2   0         0      9,481        14_grade_closure.rst
+DRC draws, ECO and grade    15         DRC alone         \-      \-     \-      \-        0      \-           15_drc_coverage.rst
+release 1.1, base           15         sign-off          +98.1   0      +12.2   0         0      9,481        16_release_1_1.rst
+release 1.1, ECO            15         sign-off          +84.5   0      +12.2   0         0      9,481        16_release_1_1.rst
+release 1.1, 1 GHz grade    15         sign-off          +19.7   0      +12.2   0         0      9,481        16_release_1_1.rst
 ==========================  =========  ================  ======  =====  ======  ========  =====  ===========  ==========================

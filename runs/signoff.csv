@@ -17,6 +17,24 @@ rde,setup_slack_ns,0.098053
 rde,synth_cells,48058
 rde,timed_endpoints,66872
 rde,wire_length_um,786514
+rde_1ghz,bench_cycles,40033
+rde_1ghz,bench_one_pass_rate_pct,100
+rde_1ghz,bench_pass_rate_pct,99.95
+rde_1ghz,bench_peak_contexts_in_use,3
+rde_1ghz,bench_single_pass_latency_cycles,8
+rde_1ghz,cell_area_um2,9480.79
+rde_1ghz,core_area_um2,55854.7
+rde_1ghz,die_area_um2,55854.7
+rde_1ghz,excepted_endpoints,356
+rde_1ghz,exceptions,14
+rde_1ghz,hold_slack_ns,0.012248
+rde_1ghz,max_delays_ns,1
+rde_1ghz,period_ns,1
+rde_1ghz,power_mw,125.469
+rde_1ghz,setup_slack_ns,0.019719
+rde_1ghz,synth_cells,48058
+rde_1ghz,timed_endpoints,66872
+rde_1ghz,wire_length_um,786514
 rde_eco,bench_cycles,37103
 rde_eco,bench_one_pass_rate_pct,100
 rde_eco,bench_pass_rate_pct,99.95
