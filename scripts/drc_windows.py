@@ -39,8 +39,8 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 
-def def_components(path):
-    """Master, place and orientation of every placed cell of a DEF but fill and taps, in um."""
+def def_components(path, with_fill=False):
+    """Master, place and orientation of every placed cell of a DEF, fill and taps only if asked, in um."""
     scale = None
     cells = {}
     with open(path) as handle:
@@ -49,7 +49,7 @@ def def_components(path):
                 scale = float(line.split()[3])
                 continue
             match = COMPONENT.match(line)
-            if match and not PHYSICAL.match(match.group(2)):
+            if match and (with_fill or not PHYSICAL.match(match.group(2))):
                 if scale is None:
                     sys.exit(f"{path}: components before UNITS DISTANCE MICRONS")
                 name, master, x, y, orient = match.groups()
@@ -59,11 +59,11 @@ def def_components(path):
     return cells
 
 
-def changed_windows(base_def, level_def, columns, rows, width, height):
+def changed_windows(base_def, level_def, columns, rows, width, height, with_fill=False):
     """Windows that hold a cell added, resized or moved, at its new place, or one removed
     or moved away, at its old place."""
-    base = def_components(base_def)
-    level = def_components(level_def)
+    base = def_components(base_def, with_fill)
+    level = def_components(level_def, with_fill)
     places = []
     for name, cell in level.items():
         if base.get(name) != cell:
@@ -85,6 +85,8 @@ def main():
                         help="also count the windows of these columns, west to east from 0, such as the east edge")
     parser.add_argument("--changed", nargs=2, metavar=("BASE_DEF", "DEF"),
                         help="also count the windows that hold a cell changed between two layouts")
+    parser.add_argument("--with-fill", action="store_true",
+                        help="count fill and taps among the changed cells, for layouts whose fill keeps its names")
     parser.add_argument("folders", nargs="+", type=pathlib.Path)
     args = parser.parse_args()
 
@@ -123,7 +125,7 @@ def main():
         if missing:
             print("not checked (column, row from the south): " + " ".join(f"{c},{r}" for c, r in missing))
     if args.changed:
-        changed, windows = changed_windows(*args.changed, columns, rows, width, height)
+        changed, windows = changed_windows(*args.changed, columns, rows, width, height, args.with_fill)
         if not changed:
             sys.exit(f"no cell changed between {args.changed[0]} and {args.changed[1]}")
         print(f"windows with a changed cell: {len(windows & seen)} of {len(windows)} checked "
