@@ -31,7 +31,7 @@ No level is signed off.
 In each, every timing, clock, electrical, layout, DRC, LVS, equivalence, function and coverage check passed, and the only open item is the mutant score (25 of 30 caught against 26), listed in `signoff/pending` with its cause.
 The three layouts are the same, byte for byte, as those of the earlier runs: the base and ECO revision as in release 1.0 (final DEF SHA-256 04713fb4 and 2c01dedb), and the speed grade as in its closure run (4a33935b).
 The speed grade is the base's routed database with 292 cells swapped to faster flavours of the same footprint (261 to LVT, 31 to SLVT), so its pins, outline, clock tree and logic match the base (sign-off's frozen check) and no wire was routed again ([runs/14_grade_closure.rst](runs/14_grade_closure.rst)).
-Later commits change documents and records, and the number of sign-offs that `make signoff` runs at a time.
+Later commits change documents and records, the DRC window count of the records, and the number of sign-offs that `make signoff` runs at a time and their threads.
 
 Release 1.0 is commit 2e5256e ([runs/12_release.rst](runs/12_release.rst)), with the base and the ECO revision, both SIGNOFF OPEN with the mutant score the only open item.
 
