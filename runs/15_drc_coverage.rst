@@ -122,5 +122,5 @@ Reading the draws
 The draws of one seed take nearly the same windows on the three layouts (54, 37, 23 new windows for seeds 1 to 3 on the base, 55, 38, 24 on the ECO and 54, 37, 23 on the grade), since they follow the placement, which the ECO changed only at the east edge and the grade not at all.
 They favour the band of standard cells between the macro rows and seldom take windows over the north and south macro rows or over windows that hold only fill.
 Each new draw added fewer windows than the one before (55, 38, 24, 22, 15, 12 on the ECO), so further draws of this kind would add little.
-A seventh ECO draw (seed 7) was still running when this record was written and is not counted.
+A seventh ECO draw (seed 7) was stopped unfinished, at 88 of its 114 windows, and is not counted.
 No window of the ECO or the grade drawn so far holds a marker beyond the stock rules, but 290 of the ECO's windows and 270 of the grade's have not been checked on their own layout.
