@@ -41,6 +41,7 @@ Verdicts
    SIGNOFF OPEN rde_1ghz (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
 
 The only open item of each level is the mutant score, 25 of 30 against 26, with the same five survivors at every level, which ``signoff/pending`` lists with its cause (``07_mutants.rst``).
+The ``tool:`` entry that keeps ``rde_action_merge`` out of the draw was tried again before the release: the mutant check alone, from a copy of ``signoff/rde.toml`` without the entry, failed with no mutant on (``run test=workload,seed=1 of rde_tb does not pass on the RTL as Yosys reads it: BENCH FAIL: 2387 errors``, a wrong action byte at header byte 34), so the entry stays.
 The record check wrote ``runs/signoff.csv``: the rows of the base and the ECO revision were unchanged, and the grade's rows are new.
 
 Project checks and views
