@@ -40,32 +40,32 @@ Release 1.0 is commit 2e5256e ([runs/12_release.rst](runs/12_release.rst)), with
 Every figure in the table comes from the release 1.1 run of commit 3717351 (`runs/16_release_1_1.rst`): its three sign-offs, its project checks and the testbench runs of the same sign-offs. Earlier runs and their figures are listed in [runs/runs.rst](runs/runs.rst).
 Every figure that rests on an SRAM macro (its timing view is typical-only, and its power is the specification's assumed full-rate figure, scaled to the clock for the speed grade) is an estimate.
 
-| Target | Specification | Base | ECO revision | 1 GHz speed grade |
-|---|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C; the grade 1 GHz (1.000 ns) | setup slack +98.1 ps | +84.5 ps | +19.7 ps at 1.000 ns |
-| Hold | met at FF with 8 ps uncertainty | +12.2 ps (both modes) | +12.2 ps (both modes) | +12.2 ps (both modes) |
-| Register port clock | 100 MHz, asynchronous, 3.5 ns port budgets | met | met | met |
-| Scan shift | 100 MHz | setup +915.8 ps; 32 chains shift | +915.8 ps; 32 chains shift | +739.8 ps; 32 chains shift |
-| West input delay | 470 ps (ECO 610 ps) | met | met at 610 ps | met at 470 ps |
-| East output delay | 470 ps (ECO 590 ps) | met | met at 590 ps | met at 470 ps |
-| Port register skew | within 5% of the period or 30 ps of the mean | 12.8 ps | 10.7 ps | 12.8 ps |
-| Clock skew, clk | (reported) | 26.3 ps | 26.0 ps | 26.3 ps |
-| SRAM clock-pin slew | under 60 ps at TT | 37.9 ps | 37.9 ps | 37.9 ps |
-| Latency, one pass, idle | at most 11 cycles | 8 cycles | 8 cycles | 8 cycles |
-| Throughput | one pass per cycle (99.5%) | 99.95% (one to five passes), 100.00% (one pass) | same RTL | 99.95%, 100.00% |
-| Outline | rectangle, width 1.6 x height | 298.944 x 186.840 um, 55,855 um2 | unchanged | unchanged |
-| Starting utilization | 52% | 52.05% | unchanged | unchanged |
-| Pins | west link, east link, south edge | east link 45% to 87% of the edge | east link 5% to 47% | the base's, every pin |
-| Signal layers | M1 to M7 | no signal wire above M7 | the same | the same |
-| Static IR drop | 3% per rail (grade: SRAM power scaled to 1 GHz) | 1.71% VDD, 1.66% VSS | 1.71% VDD, 1.66% VSS | 2.00% VDD, 1.94% VSS |
-| Cells by flavour | SLVT at most 32% of cells | 53,963 RVT, 1,419 LVT, 7 SLVT (0.01%) | 53,948 RVT, 1,438 LVT, 7 SLVT (0.01%) | 53,699 RVT, 1,652 LVT, 38 SLVT (0.07%) |
-| Standard cells | about 50,000 | 48,058 synthesized, 55,389 placed | 55,393 placed | 55,389 placed |
-| SRAM macros | 20 | 20 | 20 | 20 |
-| DRC and LVS | no class beyond a stock block's | 0 markers beyond stock rules; LVS clean | the same | the same |
-| ECO cell changes | at most 4% of standard cells | \- | 569 (1.03%): 4 added, 19 resized, 546 moved | \- |
-| Clock tree | ECO and grade: the base's, cell for cell | \- | 0 changes | 0 changes |
-| Power | (reported) | 108.0 mW on the workload at 850 MHz, 91.7 mW of it the macros | 108.0 mW | 125.5 mW at 1 GHz, 107.4 mW of it the macros |
-| Mutants | 85% of 30 (26) | 25 of 30, open | 25 of 30, open | 25 of 30, open |
+| Target | Specification | Base | ECO revision | 1 GHz speed grade | Source (release 1.1 run, commit 3717351) |
+|---|---|---|---|---|---|
+| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C; the grade 1 GHz (1.000 ns) | setup slack +98.1 ps | +84.5 ps | +19.7 ps at 1.000 ns | sign-off slack, func, SS |
+| Hold | met at FF with 8 ps uncertainty | +12.2 ps (both modes) | +12.2 ps (both modes) | +12.2 ps (both modes) | sign-off slack, FF |
+| Register port clock | 100 MHz, asynchronous, 3.5 ns port budgets | met | met | met | sign-off slack, sdc, crossings |
+| Scan shift | 100 MHz | setup +915.8 ps; 32 chains shift | +915.8 ps; 32 chains shift | +739.8 ps; 32 chains shift | sign-off slack (shift); scan check |
+| West input delay | 470 ps (ECO 610 ps) | met | met at 610 ps | met at 470 ps | sign-off slack and sdc; ECO budgets check |
+| East output delay | 470 ps (ECO 590 ps) | met | met at 590 ps | met at 470 ps | sign-off slack and sdc; ECO budgets check |
+| Port register skew | within 5% of the period or 30 ps of the mean | 12.8 ps | 10.7 ps | 12.8 ps | sign-off clocks |
+| Clock skew, clk | (reported) | 26.3 ps | 26.0 ps | 26.3 ps | sign-off clocks |
+| SRAM clock-pin slew | under 60 ps at TT | 37.9 ps | 37.9 ps | 37.9 ps | sign-off clocks |
+| Latency, one pass, idle | at most 11 cycles | 8 cycles | 8 cycles | 8 cycles | `latency` run (sign-off bench, targets check) |
+| Throughput | one pass per cycle (99.5%) | 99.95% (one to five passes), 100.00% (one pass) | same RTL | 99.95%, 100.00% | `workload` run (sign-off bench) |
+| Outline | rectangle, width 1.6 x height | 298.944 x 186.840 um, 55,855 um2 | unchanged | unchanged | sign-off goals, frozen |
+| Starting utilization | 52% | 52.05% | unchanged | unchanged | targets check |
+| Pins | west link, east link, south edge | east link 45% to 87% of the edge | east link 5% to 47% | the base's, every pin | targets check, ECO pin check, sign-off frozen |
+| Signal layers | M1 to M7 | no signal wire above M7 | the same | the same | sign-off routing |
+| Static IR drop | 3% per rail (grade: SRAM power scaled to 1 GHz) | 1.71% VDD, 1.66% VSS | 1.71% VDD, 1.66% VSS | 2.00% VDD, 1.94% VSS | sign-off ir |
+| Cells by flavour | SLVT at most 32% of cells | 53,963 RVT, 1,419 LVT, 7 SLVT (0.01%) | 53,948 RVT, 1,438 LVT, 7 SLVT (0.01%) | 53,699 RVT, 1,652 LVT, 38 SLVT (0.07%) | targets check |
+| Standard cells | about 50,000 | 48,058 synthesized, 55,389 placed | 55,393 placed | 55,389 placed | sign-off size, placement |
+| SRAM macros | 20 | 20 | 20 | 20 | sign-off macros |
+| DRC and LVS | no class beyond a stock block's | 0 markers beyond stock rules; LVS clean | the same | the same | sign-off drc, lvs |
+| ECO cell changes | at most 4% of standard cells | \- | 569 (1.03%): 4 added, 19 resized, 546 moved | \- | ECO cell check, sign-off frozen |
+| Clock tree | ECO and grade: the base's, cell for cell | \- | 0 changes | 0 changes | sign-off frozen |
+| Power | (reported) | 108.0 mW on the workload at 850 MHz, 91.7 mW of it the macros | 108.0 mW | 125.5 mW at 1 GHz, 107.4 mW of it the macros | sign-off power |
+| Mutants | 85% of 30 (26) | 25 of 30, open | 25 of 30, open | 25 of 30, open | sign-off mutants |
 
 ## Status
 
