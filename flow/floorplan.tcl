@@ -27,10 +27,22 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 
-# round the height to an even number of rows, so that the rails pair up
-set rows [expr {2 * round($core_height / $row_height / 2)}]
+# round the height to an even number of rows, so that the rails pair up: to
+# the nearest, or down where the outline has a ceiling
+if {$row_rounding eq "nearest"} {
+  set rows [expr {2 * round($core_height / $row_height / 2)}]
+} elseif {$row_rounding eq "down"} {
+  set rows [expr {2 * int(floor($core_height / $row_height / 2))}]
+} else {
+  error "floorplan: row_rounding is $row_rounding, not nearest or down"
+}
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
+if {$row_rounding eq "nearest"} {
+  set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
+} else {
+  # a width that is a whole number of sites to within rounding keeps that number
+  set core_width [expr {$site_width * floor($aspect_ratio * $core_height / $site_width + 1e-6)}]
+}
 
 initialize_floorplan -die_area "0 0 $core_width $core_height" \
   -core_area "0 0 $core_width $core_height" -site $site_name

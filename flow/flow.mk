@@ -6,7 +6,9 @@ PNR_THREADS ?= 4
 PNR_DIR ?= build/pnr
 RDE_NETLIST ?= build/syn/rde.v
 RDE_SDC ?= sdc/rde_func.sdc
-export PNR_DIR RDE_NETLIST RDE_SDC
+# the settings file of a level with a floorplan of its own, read over flow/settings.tcl
+LEVEL_SETTINGS ?=
+export PNR_DIR RDE_NETLIST RDE_SDC LEVEL_SETTINGS
 
 # the layout times scan_en as an input, so that shift paths get hold repair
 export RDE_SCAN_EN = free
@@ -15,7 +17,7 @@ PNR_RUN = $(PNR) -exit -no_init -threads $(PNR_THREADS)
 # a script of options that only the place-and-route tool takes, named by its make include
 PNR_HOOKS ?=
 export PNR_HOOKS
-PNR_COMMON = flow/settings.tcl flow/flow.mk $(PNR_HOOKS)
+PNR_COMMON = flow/settings.tcl flow/flow.mk $(PNR_HOOKS) $(LEVEL_SETTINGS)
 PNR_TIMING = flow/libraries.tcl flow/load_timing.tcl
 PNR_CORNERS = flow/corners.tcl flow/load_corners.tcl flow/clock_report.tcl
 # the router takes more threads than the other stages
@@ -79,4 +81,4 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/merge_gds.py flow/settings.tcl
 	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd settings_file=flow/settings.tcl -r flow/merge_gds.py
 
 check-floorplan: $(PNR_DIR)/placed.def
-	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/placed.def --netlist $(RDE_NETLIST) --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/placed.def --netlist $(RDE_NETLIST) --settings flow/settings.tcl $(LEVEL_SETTINGS)

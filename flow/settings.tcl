@@ -11,11 +11,41 @@ set start_utilization 0.52
 set aspect_ratio 1.6
 set site_name asap7sc7p5t
 
+# outline rounding: the core height goes to the nearest even number of rows
+# ("nearest") or to the even number at or below the utilization's ("down")
+set row_rounding nearest
+
 # macros
 set macro_strip 25.0
 set macro_channel 7.0
 set macro_halo_x 1.08
 set macro_halo_y 1.08
+# routing obstructions over M4 that a macro's own obstruction leaves open at its edges
+set seal_macro_edges 0
+set pin_spine_clearance 0.4
+# north row, west to east: a macro as {unit instance orientation}, a pin channel
+# as "channel"; the row is centred, so both edge strips get what is left over
+set north_row {
+  {u_context_store u_bank0_header0 R0} {u_context_store u_bank0_header1 MY} channel
+  {u_context_store u_bank0_header2 R0} {u_context_store u_bank0_header3 MY} channel
+  {u_context_store u_bank1_header0 R0} {u_context_store u_bank1_header1 MY} channel
+  {u_context_store u_bank1_header2 R0} {u_context_store u_bank1_header3 MY} channel
+  {u_match u_way0_key R0} {u_match u_way1_key MY} channel
+  {u_match u_way2_key R0} {u_match u_way3_key MY}
+}
+# south row, on the core's south edge and mirrored in y: {unit instance master,
+# the north macro above it, and the side of that macro that it is flush with};
+# flush west it is MX (pins west), flush east R180 (pins east)
+set south_row {
+  {u_ready_lists u_links fakeregfile_128x64 u_bank0_header1 east}
+  {u_context_store u_bank0_state fakeram_256x64 u_bank0_header2 west}
+  {u_context_store u_bank1_state fakeram_256x64 u_bank1_header0 west}
+  {u_program u_memory fakeram7_64x256 u_bank1_header2 west}
+  {u_match u_way0_action fakeram7_256x32 u_way0_key west}
+  {u_match u_way1_action fakeram7_256x32 u_way1_key east}
+  {u_match u_way2_action fakeram7_256x32 u_way2_key west}
+  {u_match u_way3_action fakeram7_256x32 u_way3_key east}
+}
 
 # pins
 set west_span {0.25 0.75}
@@ -78,6 +108,12 @@ set empty_gds_cells {^fake(ram|regfile)}
 # reach of hold repair) are set by a hook script that its make include names.
 set tree_options {}
 set hold_options {}
+# a level other than the base (a derivative with its own floorplan) sets its
+# own values in a settings file of its own, read over these
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
+
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
