@@ -1,6 +1,7 @@
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/grade.mk
+-include flow/compact.mk
 -include flow/views.mk
 -include flow/picture.mk
 -include scripts/checks.mk

@@ -1,0 +1,60 @@
+include = "signoff/rde_compact.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/syn/rde.v"
+def = "build/rde_compact/final.def"
+gds = "build/rde_compact/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/rde_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/rde_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+reason = "board resets, asserted asynchronously and released through rde_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request_level", "u_cfg_port.acknowledge_level"]
+reason = "request and acknowledge levels of the register port handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_write", "u_cfg_port.held_address", "u_cfg_port.held_data", "u_cfg_port.read_data"]
+reason = "held while the opposite handshake level is high, and loaded only once that level has passed its synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[mutants.keep]]
+module = "rde_action_merge"
+reason = "tool: the mutant check writes the action-byte store back from Yosys as an 8-bit vector read at a negative base (A[$signed(B) +: 512]), which Verilator 5.046 places at bit 0 instead of at the byte offset, so with no mutant on every run fails on the action bytes; seen again with signoff 1.6d, where all twelve runs fail without this entry"
