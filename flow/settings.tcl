@@ -52,6 +52,9 @@ set west_span {0.25 0.75}
 set east_span {0.45 0.95}
 set horizontal_pin_layers {M4 M6}
 set vertical_pin_layers {M5 M7}
+# a file of south pins in order, each with its layer and share of the free
+# south edge, for a level that keeps another layout's order; empty places them freely
+set south_pin_order ""
 
 # taps and grid
 set tap_master TAPCELL_ASAP7_75t_R

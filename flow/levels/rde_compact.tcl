@@ -46,3 +46,6 @@ set core_stripes {
 # link file edges
 set seal_macro_edges 1
 set pin_spine_clearance 0.4
+
+# pins: the south pins keep the base's order and layers
+set south_pin_order flow/levels/rde_south_pins.txt
