@@ -1,9 +1,9 @@
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/grade.mk
--include flow/compact.mk
 -include flow/views.mk
 -include flow/picture.mk
+-include flow/compact.mk
 -include scripts/checks.mk
 -include tests/unit/unit.mk
 -include eco/eco.mk
@@ -92,6 +92,9 @@ ci:
 	$(MAKE) early-placed
 	$(MAKE) early-grade
 	$(MAKE) check-floorplan
+	$(HELD_SCAN) signoff run signoff/rde_compact.toml --only lock,design --out $(CI_DIR)/compact -j 4
+	$(MAKE) early-compact
+	$(MAKE) check-floorplan-compact
 
 # every level: GDS, pictures and views, then every sign-off check and the project's own checks
 FINAL_NETLIST = $(PNR_DIR)/final.v
@@ -119,7 +122,7 @@ SIGNOFF_JOBS ?= 1
 
 .PHONY: all signoff signoffs level-checks check-levels signoff-base signoff-eco signoff-grade
 .PHONY: checks-base checks-eco checks-grade
-all: final picture views eco picture-eco views-eco grade picture-grade views-grade
+all: final picture views eco picture-eco views-eco grade picture-grade views-grade compact picture-compact views-compact
 
 # Every level is built first. The sign-offs then run side by side with the
 # project's checks and the views, which only read the built levels, and the
@@ -128,6 +131,7 @@ signoff: final
 	status=0; \
 	$(MAKE) eco || status=1; \
 	$(MAKE) grade || status=1; \
+	$(MAKE) compact || status=1; \
 	$(MAKE) level-checks > build/level_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) -j $(SIGNOFF_JOBS) signoffs || status=1; \
 	wait $$checks || status=1; \
@@ -135,18 +139,18 @@ signoff: final
 	$(MAKE) check-levels || status=1; \
 	exit $$status
 
-signoffs: signoff-base signoff-eco signoff-grade
+signoffs: signoff-base signoff-eco signoff-grade signoff-compact
 
 level-checks:
 	status=0; \
-	for target in checks-base checks-eco checks-grade views views-eco views-grade; do \
+	for target in checks-base checks-eco checks-grade checks-compact views views-eco views-grade views-compact; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
 
 check-levels:
 	status=0; \
-	for target in check-views check-views-eco check-views-grade; do \
+	for target in check-views check-views-eco check-views-grade check-views-compact; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

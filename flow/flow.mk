@@ -80,5 +80,9 @@ $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_ph
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/merge_gds.py flow/settings.tcl
 	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd settings_file=flow/settings.tcl -r flow/merge_gds.py
 
+# options of the floorplan check for a level whose targets differ from the base's
+FLOORPLAN_OPTIONS ?=
+
 check-floorplan: $(PNR_DIR)/placed.def
-	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/placed.def --netlist $(RDE_NETLIST) --settings flow/settings.tcl $(LEVEL_SETTINGS)
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/placed.def --netlist $(RDE_NETLIST) --settings flow/settings.tcl $(LEVEL_SETTINGS) \
+	  $(FLOORPLAN_OPTIONS)

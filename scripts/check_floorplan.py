@@ -3,26 +3,46 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
+from dataclasses import dataclass
 
-TARGET_UTILIZATION = 0.52
 TARGET_ASPECT = 1.6
 TOP_SIGNAL_LAYER = 7
-MACRO_STRIP_UM = 25.0
+MACRO_CHANNEL_UM = 7.0
 SCAN_CHAINS = 32
-
-# the outline is rounded to an even number of rows (0.54 um) and to whole sites
-# (0.054 um), which moves the core area by under 0.3%, or 0.16 points of
-# utilization; half a point allows that and nothing more
-UTILIZATION_TOLERANCE = 0.005
 ASPECT_TOLERANCE = 0.001
+
+
+@dataclass(frozen=True)
+class Level:
+    utilization: float
+    utilization_tolerance: float
+    macro_strip: float
+    die_area: float = None
+    own_floorplan: bool = False
+
+
+LEVELS = {
+    # the outline is rounded to an even number of rows (0.54 um) and to whole sites
+    # (0.054 um), which moves the core area by under 0.3%, or 0.16 points of
+    # utilization; half a point allows that and nothing more
+    "rde": Level(utilization=0.52, utilization_tolerance=0.005, macro_strip=25.0),
+    # the compact outline is rounded down under its area ceiling, so its
+    # utilization has a floor and no band
+    "rde_compact": Level(utilization=0.65, utilization_tolerance=None, macro_strip=12.0, die_area=44730.0,
+                         own_floorplan=True),
+}
 
 WEST_PORTS = re.compile(r"in_(valid|ready|header|meta)\b")
 EAST_PORTS = re.compile(r"out_(valid|ready|header|meta)\b")
 SOUTH_PORTS = re.compile(r"(cfg_|scan_)\w*|clk|rst_n")
+HORIZONTAL_PIN_LAYERS = {"M4", "M6"}
+VERTICAL_PIN_LAYERS = {"M5", "M7"}
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
+DEF_ORIENTATIONS = {tcl: name for name, tcl in ORIENTATIONS.items()}
 
 
 class Unreadable(Exception):
@@ -47,18 +67,82 @@ def read_text(path):
         raise Unreadable(f"cannot read {path}: {error}")
 
 
-def read_settings(path):
+def tcl_words(text, where):
+    """Words of a Tcl command or list, each with its outer braces or quotes removed."""
+    words = []
+    index = 0
+    while index < len(text):
+        if text[index].isspace():
+            index += 1
+            continue
+        if text[index] in "{\"":
+            close = "}" if text[index] == "{" else "\""
+            depth = 0
+            for end in range(index, len(text)):
+                if close == "}" and text[end] == "{":
+                    depth += 1
+                elif text[end] == close and (close == "}" or end > index):
+                    depth -= 1
+                    if depth <= 0:
+                        break
+            else:
+                raise Unreadable(f"{where}: unbalanced {text[index]} in {text[index:index + 60]!r}")
+            words.append(text[index + 1:end])
+            index = end + 1
+            continue
+        depth = 0
+        end = index
+        while end < len(text) and (depth > 0 or not text[end].isspace()):
+            depth += {"[": 1, "{": 1, "]": -1, "}": -1}.get(text[end], 0)
+            end += 1
+        words.append(text[index:end])
+        index = end
+    return words
+
+
+def read_setting_file(path):
     settings = {}
-    for line in read_text(path).splitlines():
-        match = re.match(r"set\s+(\w+)\s+(.+)$", line.strip())
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}")
+    command = []
+    depth = 0
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not command and (not line.strip() or line.strip().startswith("#")):
+            continue
+        command.append(line)
+        depth += line.count("{") - line.count("}")
+        if depth < 0:
+            raise Unreadable(f"{path}:{number}: unbalanced braces")
+        if depth > 0 or line.endswith("\\"):
+            continue
+        words = tcl_words("\n".join(command).replace("\\\n", " "), f"{path}:{number}")
+        command = []
+        if words and words[0] == "set":
+            if len(words) != 3:
+                raise Unreadable(f"{path}:{number}: unparsed setting {' '.join(words)[:80]}")
+            settings[words[1]] = words[2].strip()
+    if command:
+        raise Unreadable(f"{path}: unbalanced braces at the end")
+    return settings
+
+
+def read_settings(paths):
+    """The flow's settings, each file read over the ones before it."""
+    settings = {}
+    for path in paths:
+        settings.update(read_setting_file(path))
     for name in ("start_utilization", "site_name", "macro_masters", "aspect_ratio", "macro_strip", "macro_channel",
                  "macro_halo_x", "macro_halo_y", "scan_chains", "signal_layers", "west_span", "east_span",
                  "port_column_width", "east_register_span"):
         if name not in settings:
-            raise Unreadable(f"{path} sets no {name}")
+            raise Unreadable(f"{' '.join(paths)} set no {name}")
     return settings
+
+
+def check_level_files(paths, level):
+    """A level's own settings file is read for that level's targets and for no other."""
+    names = [os.path.splitext(os.path.basename(path))[0] for path in paths[1:]]
+    others = [name for name in names if name in LEVELS and name != level]
+    if others or (level != "rde" and level not in names):
+        raise Unreadable(f"settings {' '.join(paths)} are not those of level {level}")
 
 
 def read_lefs(paths):
@@ -116,7 +200,26 @@ def statements(text, section):
             yield words[1:]
 
 
-def read_def(path):
+def read_pins(text, scale):
+    pins = {}
+    for words in statements(text, "PINS"):
+        pin = {"net": None, "use": "SIGNAL", "direction": None, "layers": set(), "location": None}
+        for index, word in enumerate(words):
+            if word == "NET":
+                pin["net"] = words[index + 1]
+            elif word == "USE":
+                pin["use"] = words[index + 1]
+            elif word == "DIRECTION":
+                pin["direction"] = words[index + 1]
+            elif word == "LAYER":
+                pin["layers"].add(words[index + 1])
+            elif word in ("PLACED", "FIXED", "COVER"):
+                pin["location"] = (int(words[index + 2]) / scale, int(words[index + 3]) / scale)
+        pins[words[0]] = pin
+    return pins
+
+
+def read_def(path, pins_only=False):
     text = read_text(path)
     design = {}
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
@@ -126,6 +229,9 @@ def read_def(path):
     scale = float(units.group(1))
     design["dbu"] = scale
     design["die"] = tuple(int(value) / scale for value in die.groups())
+    if pins_only:
+        design["pins"] = read_pins(text, scale)
+        return design
 
     rows = []
     for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M):
@@ -152,22 +258,7 @@ def read_def(path):
                             "orientation": orientation}
     design["components"] = components
 
-    pins = {}
-    for words in statements(text, "PINS"):
-        pin = {"net": None, "use": "SIGNAL", "direction": None, "layers": set(), "location": None}
-        for index, word in enumerate(words):
-            if word == "NET":
-                pin["net"] = words[index + 1]
-            elif word == "USE":
-                pin["use"] = words[index + 1]
-            elif word == "DIRECTION":
-                pin["direction"] = words[index + 1]
-            elif word == "LAYER":
-                pin["layers"].add(words[index + 1])
-            elif word in ("PLACED", "FIXED", "COVER"):
-                pin["location"] = (int(words[index + 2]) / scale, int(words[index + 3]) / scale)
-        pins[words[0]] = pin
-    design["pins"] = pins
+    design["pins"] = read_pins(text, scale)
 
     nets = {}
     wire_layers = {}
@@ -233,34 +324,95 @@ def pin_point(component, lefs, scale, pin):
     return layer, ox + x, oy + y
 
 
-def check_outline(report, design, settings, lefs, netlist):
+def core_box(design, lefs, settings):
+    core_llx = min(row[0] for row in design["rows"])
+    core_lly = min(row[1] for row in design["rows"])
+    core_urx = max(row[2] for row in design["rows"])
+    core_ury = max(row[1] for row in design["rows"]) + lefs["_sites"][settings["site_name"]][1]
+    return (core_llx, core_lly, core_urx, core_ury)
+
+
+def utilization_met(utilization, level):
+    if level.utilization_tolerance is None:
+        return utilization >= level.utilization
+    return abs(utilization - level.utilization) <= level.utilization_tolerance
+
+
+def check_outline(report, design, settings, lefs, netlist, level):
     llx, lly, urx, ury = design["die"]
     width, height = urx - llx, ury - lly
     aspect = width / height
     report.item(abs(aspect - TARGET_ASPECT) <= ASPECT_TOLERANCE * TARGET_ASPECT, "outline ratio",
                 f"{width:.3f} x {height:.3f} um, west-east {aspect:.4f} times north-south, target {TARGET_ASPECT}")
 
-    core_llx = min(row[0] for row in design["rows"])
-    core_lly = min(row[1] for row in design["rows"])
-    core_urx = max(row[2] for row in design["rows"])
-    core_ury = max(row[1] for row in design["rows"]) + lefs["_sites"][settings["site_name"]][1]
-    core_area = (core_urx - core_llx) * (core_ury - core_lly)
+    core = core_box(design, lefs, settings)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
     area, count = netlist_area(netlist, lefs)
     utilization = area / core_area
-    report.item(float(settings["start_utilization"]) == TARGET_UTILIZATION, "utilization setting",
-                f"flow starts from {settings['start_utilization']}, target {TARGET_UTILIZATION}")
-    report.item(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE, "starting utilization",
+    if level.utilization_tolerance is None:
+        target = f"at least {100 * level.utilization:.0f}%"
+    else:
+        target = f"{100 * level.utilization:.0f}% within {100 * level.utilization_tolerance:.1f} points"
+    report.item(float(settings["start_utilization"]) == level.utilization, "utilization setting",
+                f"flow starts from {settings['start_utilization']}, target {level.utilization}")
+    report.item(utilization_met(utilization, level), "starting utilization",
                 f"{count} cells and macros of the synthesized netlist, {area:.1f} um2 over a core of "
-                f"{core_area:.1f} um2: {100 * utilization:.2f}%, target {100 * TARGET_UTILIZATION:.0f}% "
-                f"within {100 * UTILIZATION_TOLERANCE:.1f} points")
-    return (core_llx, core_lly, core_urx, core_ury)
+                f"{core_area:.1f} um2: {100 * utilization:.2f}%, target {target}")
+    return core
 
 
-def check_macros(report, design, settings, lefs, core):
+def die_items(design, lefs, settings, level):
+    """Area ceiling of the die, and rows rounded down to an even count under it."""
+    llx, lly, urx, ury = design["die"]
+    width, height = urx - llx, ury - lly
+    area = width * height
+    site_width, row_height = lefs["_sites"][settings["site_name"]]
+    core = core_box(design, lefs, settings)
+    rows = round((core[3] - core[1]) / row_height)
+
+    # two rows more, at the outline ratio and whole sites, must break the ceiling
+    taller = (rows + 2) * row_height
+    wider = site_width * math.floor(TARGET_ASPECT * taller / site_width + 1e-6)
+    next_area = (wider + width - (core[2] - core[0])) * (taller + height - (core[3] - core[1]))
+    return [
+        (area <= level.die_area, "die area", f"at most {level.die_area:,.0f} um2",
+         f"{area:,.0f} um2 ({width:.3f} x {height:.3f} um)"),
+        (rows % 2 == 0 and next_area > level.die_area, "row rounding",
+         f"an even number of rows, two more breaking {level.die_area:,.0f} um2",
+         f"{rows} rows of {row_height} um, {rows + 2} would give {next_area:,.0f} um2"),
+    ]
+
+
+def macros_of(design, lefs):
+    return {name: component for name, component in design["components"].items()
+            if lefs.get(component["master"], {}).get("block")}
+
+
+def macro_strips(boxes, core):
+    west = min(box[0] for box in boxes.values()) - core[0]
+    east = core[2] - max(box[2] for box in boxes.values())
+    return west, east
+
+
+def keepout_intruders(design, lefs, boxes, halo_x, halo_y):
+    """Cells that sit within the halo of a macro."""
+    keepouts = [(box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y) for box in boxes.values()]
+    intruders = []
+    for name, component in design["components"].items():
+        if name in boxes or component["location"] is None:
+            continue
+        box = placed_box(component, lefs, design["dbu"])
+        for keepout in keepouts:
+            if box[0] < keepout[2] - 1e-6 and keepout[0] < box[2] - 1e-6 \
+                    and box[1] < keepout[3] - 1e-6 and keepout[1] < box[3] - 1e-6:
+                intruders.append(name)
+                break
+    return intruders
+
+
+def check_macros(report, design, settings, lefs, core, level):
     scale = design["dbu"]
-    components = design["components"]
-    macros = {name: component for name, component in components.items()
-              if lefs.get(component["master"], {}).get("block")}
+    macros = macros_of(design, lefs)
     report.item(len(macros) == 20, "macro count", f"{len(macros)} macros, 20 expected")
 
     unfixed = [name for name, macro in macros.items() if macro["status"] not in ("FIXED", "FIRM")]
@@ -282,10 +434,9 @@ def check_macros(report, design, settings, lefs, core):
                 and boxes[a][1] < boxes[b][3] and boxes[b][1] < boxes[a][3]]
     report.item(not overlaps, "macro overlaps", f"{len(overlaps)} overlapping pairs {overlaps[:2]}")
 
-    west = min(box[0] for box in boxes.values()) - core[0]
-    east = core[2] - max(box[2] for box in boxes.values())
-    report.item(west >= MACRO_STRIP_UM and east >= MACRO_STRIP_UM, "macro-free strips",
-                f"west {west:.2f} um, east {east:.2f} um, at least {MACRO_STRIP_UM} um each")
+    west, east = macro_strips(boxes, core)
+    report.item(west >= level.macro_strip and east >= level.macro_strip, "macro-free strips",
+                f"west {west:.2f} um, east {east:.2f} um, at least {level.macro_strip} um each")
 
     # signal pins on M4 tracks, read data nearer the central band than the clock
     track_start, track_step = design["tracks"].get(("M4", "Y"), (None, None))
@@ -325,19 +476,158 @@ def check_macros(report, design, settings, lefs, core):
 
     # rows around macros stay clear by the halo, so no cell sits in it
     halo_x, halo_y = float(settings["macro_halo_x"]), float(settings["macro_halo_y"])
-    keepouts = [(box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y) for box in boxes.values()]
-    intruders = []
-    for name, component in components.items():
-        if name in macros or component["location"] is None:
-            continue
-        box = placed_box(component, lefs, scale)
-        for keepout in keepouts:
-            if box[0] < keepout[2] - 1e-6 and keepout[0] < box[2] - 1e-6 \
-                    and box[1] < keepout[3] - 1e-6 and keepout[1] < box[3] - 1e-6:
-                intruders.append(name)
-                break
+    intruders = keepout_intruders(design, lefs, boxes, halo_x, halo_y)
     report.item(not intruders, "macro keep-outs",
                 f"{len(intruders)} cells within {halo_x} x {halo_y} um of a macro {intruders[:3]}")
+
+
+def find_macro(macros, unit, name, master):
+    pattern = re.compile(rf"{re.escape(unit)}\\?[./]{re.escape(name)}\\?[./]")
+    found = [instance for instance, macro in macros.items() if pattern.match(instance) and macro["master"] == master]
+    return found[0] if len(found) == 1 else None
+
+
+def arrangement_items(design, settings, lefs, core):
+    """The macro rows of north_row and south_row, in order, orientation and spacing."""
+    scale = design["dbu"]
+    macros = macros_of(design, lefs)
+    boxes = {name: placed_box(macro, lefs, scale) for name, macro in macros.items()}
+    row_height = lefs["_sites"][settings["site_name"]][1]
+    if "north_row" not in settings or "south_row" not in settings:
+        raise Unreadable("the settings give no north_row or south_row")
+
+    # north row, west to east, each macro abutting the one before or a channel away
+    north = {}
+    north_problems = []
+    previous = None
+    gap = 0.0
+    for item in tcl_words(settings["north_row"], "north_row"):
+        if item == "channel":
+            gap += MACRO_CHANNEL_UM
+            continue
+        unit, name, orientation = tcl_words(item, "north_row")
+        instance = find_macro(macros, unit, name, "fakeram_256x128")
+        if instance is None:
+            north_problems.append(f"{unit}.{name} not found once")
+            continue
+        north[name] = instance
+        box = boxes[instance]
+        placed = macros[instance]["orientation"]
+        if placed != DEF_ORIENTATIONS.get(orientation):
+            north_problems.append(f"{name} is {ORIENTATIONS.get(placed, placed)}, listed {orientation}")
+        if not 0 <= core[3] - box[3] < row_height:
+            north_problems.append(f"{name} {core[3] - box[3]:.3f} um below the north core edge")
+        if previous is not None and abs(box[0] - boxes[previous][2] - gap) > 0.0005:
+            north_problems.append(f"{name} {box[0] - boxes[previous][2]:.3f} um east of the macro before it, "
+                                  f"{gap} um listed")
+        previous = instance
+        gap = 0.0
+    others = [name for name, macro in macros.items()
+              if macro["master"] == "fakeram_256x128" and name not in north.values()]
+    if others:
+        north_problems.append(f"{len(others)} 256x128 not listed {others[:2]}")
+
+    # south row, each macro flush with one side of the north macro above it
+    south = []
+    south_problems = []
+    for item in tcl_words(settings["south_row"], "south_row"):
+        unit, name, master, above, side = tcl_words(item, "south_row")
+        instance = find_macro(macros, unit, name, master)
+        if instance is None or above not in north or side not in ("west", "east"):
+            south_problems.append(f"{unit}.{name} {master} under {above} {side} not found")
+            continue
+        south.append(instance)
+        box, north_box = boxes[instance], boxes[north[above]]
+        orientation = "MX" if side == "west" else "R180"
+        placed = macros[instance]["orientation"]
+        offset = box[0] - north_box[0] if side == "west" else north_box[2] - box[2]
+        if placed != DEF_ORIENTATIONS[orientation]:
+            south_problems.append(f"{name} is {ORIENTATIONS.get(placed, placed)}, flush {side} wants {orientation}")
+        if abs(offset) > 0.0005:
+            south_problems.append(f"{name} {offset:.3f} um off the {side} side of {above}")
+        if not 0 <= box[1] - core[1] < row_height:
+            south_problems.append(f"{name} {box[1] - core[1]:.3f} um above the south core edge")
+    others = sorted(set(macros) - set(north.values()) - set(south))
+    if others:
+        south_problems.append(f"{len(others)} macros in neither row {others[:2]}")
+
+    return [
+        (not north_problems, "north row",
+         f"the 256x128 of north_row west to east in its orientations, abutting or {MACRO_CHANNEL_UM} um apart "
+         "at each channel, on the north core edge",
+         f"{len(north)} macros, {len(north_problems)} problems {north_problems[:3]}"),
+        (not south_problems, "south row",
+         "each macro of south_row on the south core edge, flush with the west side of its north macro as MX "
+         "or the east side as R180",
+         f"{len(south)} macros, {len(south_problems)} problems {south_problems[:3]}"),
+    ]
+
+
+def halo_item(settings, base_settings):
+    halo = (float(settings["macro_halo_x"]), float(settings["macro_halo_y"]))
+    base = (float(base_settings["macro_halo_x"]), float(base_settings["macro_halo_y"]))
+    return (halo == base, "keep-out setting", f"the base's {base[0]} x {base[1]} um",
+            f"{halo[0]} x {halo[1]} um")
+
+
+def south_gap_item(design, lefs):
+    """South pins stay in the gaps between the macros of the south row."""
+    llx, lly, urx, ury = design["die"]
+    spans = []
+    for component in macros_of(design, lefs).values():
+        if component["location"] is not None:
+            box = placed_box(component, lefs, design["dbu"])
+            if box[1] - lly < ury - box[3]:
+                spans.append((box[0], box[2]))
+    pins = [(name, pin["location"]) for name, pin in design["pins"].items()
+            if SOUTH_PORTS.fullmatch(name.split("[")[0])]
+    blocked = [f"{name} at {location[0]:.3f}" if location else f"{name} unplaced" for name, location in pins
+               if location is None or any(low <= location[0] <= high for low, high in spans)]
+    return (bool(spans) and bool(pins) and not blocked, "south pins in the macro gaps",
+            "every south pin outside the x-span of each south macro",
+            f"{len(pins)} pins beside {len(spans)} south macros, {len(blocked)} within a span {blocked[:3]}")
+
+
+def edge_pins(design):
+    """Signal pin names by die edge, each edge in order west to east or south to north."""
+    llx, lly, urx, ury = design["die"]
+    edges = {"west": [], "east": [], "south": [], "north": [], "unplaced": []}
+    layers = {edge: set() for edge in edges}
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["location"] is None:
+            edges["unplaced"].append((0.0, name))
+            continue
+        x, y = pin["location"]
+        edge = min((x - llx, "west"), (urx - x, "east"), (y - lly, "south"), (ury - y, "north"))[1]
+        edges[edge].append((y if edge in ("west", "east") else x, name))
+        layers[edge] |= pin["layers"]
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}, layers
+
+
+def pin_order_item(design, base, base_path):
+    """Pin names, layers and order along each edge as in the base, at positions of the level's own."""
+    target = f"the pin names, layers and order along each edge of {base_path}, positions free"
+    edges, layers = edge_pins(design)
+    base_edges, base_layers = edge_pins(base)
+    problems = []
+    for edge, base_names in base_edges.items():
+        names = edges[edge]
+        if set(names) != set(base_names):
+            missing = sorted(set(base_names) - set(names))
+            added = sorted(set(names) - set(base_names))
+            problems.append(f"{edge}: {len(missing)} missing {missing[:2]}, {len(added)} added {added[:2]}")
+        elif names != base_names:
+            place = next(index for index, (name, base_name) in enumerate(zip(names, base_names)) if name != base_name)
+            problems.append(f"{edge}: {names[place]} at place {place + 1}, where the base has {base_names[place]}")
+        changed = [name for name in base_names if name in design["pins"] and name in base["pins"]
+                   and design["pins"][name]["layers"] != base["pins"][name]["layers"]]
+        if changed:
+            problems.append(f"{edge}: {len(changed)} pins on another layer than in the base {changed[:2]}")
+    counts = ", ".join(f"{edge} {len(base_edges[edge])}" for edge in ("west", "east", "south") if base_edges[edge])
+    return (bool(counts) and not problems, "pin order of the base", target,
+            f"base pins {counts or 'none'}, {len(problems)} differences {problems[:3]}")
 
 
 def check_pins(report, design, settings):
@@ -346,8 +636,6 @@ def check_pins(report, design, settings):
     west_span = [float(value) for value in settings["west_span"].split()]
     east_span = [float(value) for value in settings["east_span"].split()]
     edge = 1.0
-    horizontal = {"M4", "M6"}
-    vertical = {"M5", "M7"}
     misplaced = {"west": [], "east": [], "south": [], "other": []}
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
@@ -359,14 +647,16 @@ def check_pins(report, design, settings):
         base = name.split("[")[0]
         if WEST_PORTS.fullmatch(base):
             fraction = (y - lly) / height
-            if x - llx > edge or not pin["layers"] <= horizontal or not west_span[0] <= fraction <= west_span[1]:
+            if x - llx > edge or not pin["layers"] <= HORIZONTAL_PIN_LAYERS \
+                    or not west_span[0] <= fraction <= west_span[1]:
                 misplaced["west"].append(f"{name} at {fraction:.3f} on {sorted(pin['layers'])}")
         elif EAST_PORTS.fullmatch(base):
             fraction = (y - lly) / height
-            if urx - x > edge or not pin["layers"] <= horizontal or not east_span[0] <= fraction <= east_span[1]:
+            if urx - x > edge or not pin["layers"] <= HORIZONTAL_PIN_LAYERS \
+                    or not east_span[0] <= fraction <= east_span[1]:
                 misplaced["east"].append(f"{name} at {fraction:.3f} on {sorted(pin['layers'])}")
         elif SOUTH_PORTS.fullmatch(base):
-            if y - lly > edge or not pin["layers"] <= vertical:
+            if y - lly > edge or not pin["layers"] <= VERTICAL_PIN_LAYERS:
                 misplaced["south"].append(f"{name} at ({x:.2f}, {y:.2f}) on {sorted(pin['layers'])}")
         else:
             misplaced["other"].append(name)
@@ -555,20 +845,43 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
-    parser.add_argument("--settings", required=True, help="the flow's settings file")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the flow's settings files, each read over the ones before it")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="rde", help="level whose targets apply")
+    parser.add_argument("--same-pin-order", metavar="DEF",
+                        help="layout whose pin names, layers and order along each edge this one must keep")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     arguments = parser.parse_args()
 
+    level = LEVELS[arguments.level]
     report = Report()
+
+    def items(found):
+        for passed, name, target, measured in found:
+            report.item(passed, name, f"{measured}, target {target}")
+
     try:
+        check_level_files(arguments.settings, arguments.level)
         settings = read_settings(arguments.settings)
         lef_files = sorted(glob.glob(os.path.join(arguments.lef_dir, "asap7sc7p5t_28_*_1x_*.lef")))
         lef_files += [os.path.join(arguments.lef_dir, f"{macro}.lef") for macro in settings["macro_masters"].split()]
         lefs = read_lefs(lef_files)
         design = read_def(arguments.def_file)
-        core = check_outline(report, design, settings, lefs, arguments.netlist)
-        check_macros(report, design, settings, lefs, core)
+        core = check_outline(report, design, settings, lefs, arguments.netlist, level)
+        if level.die_area is not None:
+            items(die_items(design, lefs, settings, level))
+        check_macros(report, design, settings, lefs, core, level)
+        if level.own_floorplan:
+            items(arrangement_items(design, settings, lefs, core))
+            items([halo_item(settings, read_settings(arguments.settings[:1]))])
         check_pins(report, design, settings)
+        if level.own_floorplan:
+            items([south_gap_item(design, lefs)])
+        if arguments.same_pin_order:
+            base = read_def(arguments.same_pin_order, pins_only=True)
+            items([pin_order_item(design, base, arguments.same_pin_order)])
+        elif level.own_floorplan:
+            report.item(False, "pin order of the base", "no base layout given (--same-pin-order)")
         check_port_registers(report, design, settings, lefs)
         check_layers(report, design, settings)
         check_scan(report, design, settings, lefs)

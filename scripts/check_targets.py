@@ -51,22 +51,40 @@ def percent(value):
 
 
 def floorplan_items(report, arguments):
+    level = floorplan.LEVELS[arguments.level]
+    if level.utilization_tolerance is None:
+        utilization_target = f"at least {percent(level.utilization)}"
+    else:
+        utilization_target = f"{percent(level.utilization)} within {100 * level.utilization_tolerance:.1f} points"
     targets = {
-        "starting utilization": f"{percent(floorplan.TARGET_UTILIZATION)} within "
-                                f"{100 * floorplan.UTILIZATION_TOLERANCE:.1f} points",
+        "starting utilization": utilization_target,
         "outline ratio": f"west-east {floorplan.TARGET_ASPECT} times north-south",
         "west link pins": "on the west edge, 25% to 75% from the south-west corner",
         "east link pins": f"on the east edge, {percent(arguments.east_span[0])} to {percent(arguments.east_span[1])} "
                           "from the south-east corner",
         "south pins": "register port, scan, clocks and resets on the south edge",
     }
+    if level.own_floorplan:
+        targets.update({
+            "die area": f"at most {level.die_area:,.0f} um2",
+            "row rounding": "an even number of rows, rounded down under the die area ceiling",
+            "macro-free strips": f"at least {level.macro_strip} um each",
+            "north row": "the order, orientations and channels of north_row",
+            "south row": "the macros, sides and orientations of south_row",
+            "macro keep-outs": "no cell within the halo of a macro",
+            "keep-out setting": "the base's halo",
+            "pin layers": "M4 or M6 on the link edges, M5 or M7 on the south edge",
+            "south pins in the macro gaps": "every south pin outside the x-span of each south macro",
+        })
     try:
+        floorplan.check_level_files(arguments.settings, arguments.level)
         settings = floorplan.read_settings(arguments.settings)
         lef_files = sorted(glob.glob(os.path.join(arguments.lef_dir, "asap7sc7p5t_28_*_1x_*.lef")))
         lef_files += [os.path.join(arguments.lef_dir, f"{macro}.lef") for macro in settings["macro_masters"].split()]
         lefs = floorplan.read_lefs(lef_files)
         design = floorplan.read_def(arguments.def_file)
         area, count = floorplan.netlist_area(arguments.synth_netlist, lefs)
+        base_settings = floorplan.read_settings(arguments.settings[:1])
     except (floorplan.Unreadable, KeyError, ValueError, IndexError) as error:
         for name, target in targets.items():
             report.skip(name, target, f"cannot read the layout: {error}")
@@ -78,13 +96,20 @@ def floorplan_items(report, arguments):
     site_height = lefs["_sites"][settings["site_name"]][1]
     core_height = max(row[1] for row in design["rows"]) + site_height - min(row[1] for row in design["rows"])
     utilization = area / (core_width * core_height)
-    report.item(abs(utilization - floorplan.TARGET_UTILIZATION) <= floorplan.UTILIZATION_TOLERANCE,
-                "starting utilization", targets["starting utilization"],
+    report.item(floorplan.utilization_met(utilization, level), "starting utilization", targets["starting utilization"],
                 f"{percent(utilization)} ({count} cells and macros of the synthesized netlist, {area:.0f} um2, "
                 f"core {core_width:.2f} x {core_height:.2f} um)")
     aspect = width / height
     report.item(abs(aspect - floorplan.TARGET_ASPECT) <= floorplan.ASPECT_TOLERANCE * floorplan.TARGET_ASPECT,
                 "outline ratio", targets["outline ratio"], f"{aspect:.4f} ({width:.3f} x {height:.3f} um)")
+    if level.own_floorplan:
+        try:
+            for item in own_floorplan_items(design, settings, base_settings, lefs, level):
+                report.item(*item)
+        except (floorplan.Unreadable, KeyError, ValueError, IndexError) as error:
+            for name in ("die area", "row rounding", "macro-free strips", "north row", "south row", "macro keep-outs",
+                         "keep-out setting"):
+                report.skip(name, targets[name], f"cannot read the layout: {error}")
 
     sides = {"west": [], "east": [], "south": []}
     for name, pin in design["pins"].items():
@@ -119,6 +144,34 @@ def floorplan_items(report, arguments):
     report.item(bool(sides["south"]) and not off_edge, "south pins", targets["south pins"],
                 f"{len(sides['south'])} pins, {len(off_edge)} off the south edge {off_edge[:3]}")
 
+    if level.own_floorplan:
+        wrong = [name for side, layers in (("west", floorplan.HORIZONTAL_PIN_LAYERS),
+                                           ("east", floorplan.HORIZONTAL_PIN_LAYERS),
+                                           ("south", floorplan.VERTICAL_PIN_LAYERS))
+                 for name, _ in sides[side] if not design["pins"][name]["layers"] <= layers]
+        pins = sum(len(names) for names in sides.values())
+        report.item(pins > 0 and not wrong, "pin layers", targets["pin layers"],
+                    f"{pins} pins, {len(wrong)} on another layer {wrong[:3]}")
+        report.item(*floorplan.south_gap_item(design, lefs))
+
+
+def own_floorplan_items(design, settings, base_settings, lefs, level):
+    """Outline, macro rows and keep-outs of a level with a floorplan of its own."""
+    items = floorplan.die_items(design, lefs, settings, level)
+    core = floorplan.core_box(design, lefs, settings)
+    boxes = {name: floorplan.placed_box(macro, lefs, design["dbu"])
+             for name, macro in floorplan.macros_of(design, lefs).items()}
+    west, east = floorplan.macro_strips(boxes, core)
+    items.append((west >= level.macro_strip and east >= level.macro_strip, "macro-free strips",
+                  f"at least {level.macro_strip} um each", f"west {west:.3f} um, east {east:.3f} um"))
+    items += floorplan.arrangement_items(design, settings, lefs, core)
+    halo_x, halo_y = float(settings["macro_halo_x"]), float(settings["macro_halo_y"])
+    intruders = floorplan.keepout_intruders(design, lefs, boxes, halo_x, halo_y)
+    items.append((not intruders, "macro keep-outs", f"no cell within {halo_x} x {halo_y} um of a macro",
+                  f"{len(boxes)} macros, {len(intruders)} cells in a keep-out {intruders[:3]}"))
+    items.append(floorplan.halo_item(settings, base_settings))
+    return items
+
 
 def same_pins_item(report, arguments):
     name = "pins and outline of the base"
@@ -144,6 +197,21 @@ def same_pins_item(report, arguments):
     report.item(not moved and not extra and same_die, name, target,
                 f"{len(signals)} pins, {len(moved)} moved or missing {moved[:3]}, {len(extra)} added {extra[:3]}, "
                 f"die {'the same' if same_die else 'different'}")
+
+
+def same_pin_order_item(report, arguments):
+    name = "pin order of the base"
+    target = "the pin names, layers and order along each edge of the base, positions free"
+    if not arguments.same_pin_order:
+        report.skip(name, target, "no base layout given (--same-pin-order)")
+        return
+    try:
+        base = floorplan.read_def(arguments.same_pin_order, pins_only=True)
+        design = floorplan.read_def(arguments.def_file, pins_only=True)
+    except (floorplan.Unreadable, KeyError, ValueError, IndexError) as error:
+        report.skip(name, target, f"cannot read the layouts: {error}")
+        return
+    report.item(*floorplan.pin_order_item(design, base, arguments.same_pin_order))
 
 
 def cell_items(report, netlist):
@@ -294,13 +362,18 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--synth-netlist", required=True, help="synthesized netlist, for the starting utilization")
     parser.add_argument("--netlist", required=True, help="netlist of the layout, for the cell count and SLVT share")
-    parser.add_argument("--settings", required=True, help="the flow's settings file")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the flow's settings files, each read over the ones before it")
+    parser.add_argument("--level", choices=sorted(floorplan.LEVELS), default="rde",
+                        help="level whose outline, macro and pin targets apply")
     parser.add_argument("--clock-report", required=True, help="sink arrivals written from the clock-tree database")
     parser.add_argument("--latency-log", required=True, help="log of the testbench's latency run")
     parser.add_argument("--east-span", nargs=2, type=float, default=[0.45, 0.95], metavar=("LOW", "HIGH"),
                         help="share of the east edge that the east link spans; the ECO revision moves it")
     parser.add_argument("--same-pins", metavar="DEF",
                         help="layout whose pins and die this one must keep, for a level built on it")
+    parser.add_argument("--same-pin-order", metavar="DEF",
+                        help="layout whose pin names, layers and order along each edge this one must keep")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     arguments = parser.parse_args()
 
@@ -308,6 +381,8 @@ def main():
     floorplan_items(report, arguments)
     if arguments.same_pins:
         same_pins_item(report, arguments)
+    if arguments.same_pin_order or floorplan.LEVELS[arguments.level].own_floorplan:
+        same_pin_order_item(report, arguments)
     cell_items(report, arguments.netlist)
     clock_items(report, arguments.clock_report)
     latency_item(report, arguments.latency_log)

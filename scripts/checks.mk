@@ -70,7 +70,7 @@ check-targets:
 	  echo "missing $(CLOCK_DEF)" > $(CHECKS_DIR)/clock_tree.rpt; \
 	fi
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) scripts/check_targets.py --def $(CHECK_DEF) --synth-netlist $(RDE_NETLIST) --netlist $(CHECK_NETLIST) \
-	  --settings flow/settings.tcl --clock-report $(CHECKS_DIR)/clock_tree.rpt --latency-log $(CHECKS_DIR)/latency.log \
+	  --settings flow/settings.tcl $(LEVEL_SETTINGS) --clock-report $(CHECKS_DIR)/clock_tree.rpt --latency-log $(CHECKS_DIR)/latency.log \
 	  $(TARGET_OPTIONS) \
 	  | tee $(CHECKS_DIR)/targets.rpt; \
 	exit $${PIPESTATUS[0]}
