@@ -74,3 +74,8 @@ views-compact: compact
 
 check-views-compact:
 	$(MAKE) check-views $(VIEWS_COMPACT)
+
+# the derivative's congestion maps, in build/congestion_compact
+.PHONY: congestion-compact
+congestion-compact: compact-cts
+	$(MAKE) congestion-map $(COMPACT_ENV) CONGESTION_DIR=build/congestion_compact

@@ -19,3 +19,14 @@ endef
 $(eval $(call routed_picture,$(PNR_DIR)/final.def,doc/images/rde_routed.png))
 $(eval $(call routed_picture,$(ECO_DIR)/final.def,doc/images/rde_eco_routed.png))
 $(eval $(call routed_picture,$(GRADE_DIR)/final.def,doc/images/rde_1ghz_routed.png,$(GRADE_DIR)/13_vt_swap_cells.rpt))
+
+# congestion maps of a level's first global route, from its clock-tree database
+CONGESTION_DIR ?= build/congestion_base
+
+.PHONY: congestion-map
+congestion-map: $(PNR_DIR)/10_cts.odb scripts/congestion_map.tcl scripts/congestion_map.py
+	mkdir -p $(CONGESTION_DIR)
+	CONGESTION_ODB=$(PNR_DIR)/10_cts.odb CONGESTION_OUT=$(CONGESTION_DIR) \
+	  $(PNR) -exit -no_init -log $(CONGESTION_DIR)/congestion_map.log scripts/congestion_map.tcl
+	$(PYTHON) scripts/congestion_map.py --guides $(CONGESTION_DIR)/route.guide --def $(CONGESTION_DIR)/congestion.def \
+	  --out $(CONGESTION_DIR)
