@@ -5,6 +5,7 @@ Before design work the plan was checked against the requirements by working conc
 Every finding below comes with its failing case, and the plan in the specification has been fixed for each.
 Findings R1 to R8 come from that review.
 Findings L1 to L7 were found later by reading the plan and the wrappers, and L8 to L10 while the testbench and the layout were built.
+Findings C1 to C4 come from the review of the compact derivative's plan against its budgets, and C5 was found in its first detailed route.
 Of these only L6 was seen in a simulation, of the reset synchronizer alone, which also showed the fixed synchronizer keeping the port closed.
 
 Testbench runs are named as in ``tb/``, and layout items by the flow stage or sign-off check that shows them.
@@ -125,5 +126,35 @@ Testbench runs are named as in ``tb/``, and layout items by the flow stage or si
      - minor
      - Each of the 21 pins has its own leaf buffer, placed within 2.3 um of it before the tree is built.
      - the clock tree stage's macro clock-pin report, and sign-off's clocks check
+   * - C1
+     - The band of the compact outline is about 33.9 um high between halos, against 56 um in the base.
+       At the cut beside the program SRAM about 1,470 nets cross in the base's order of banks, and about 1,920 where a whole bank's read bus runs along the band, while M4 and M6 in the band give about 1,160 tracks, about 870 after the grid and a 0.25 derating.
+     - serious
+     - Bank 0 and bank 1 macros of each slice face one channel, so the bank select stands at the channel's mouth and no bank-wide read bus runs along the band.
+       M6 over the macro rows is the planned layer for the long buses, and the estimate counts M2, M4 and M6 at every vertical cut, less the grid.
+       The worst cut of the routed layout has 1,803 nets against 3,669 free tracks, 1,914 of them in the band.
+     - ``scripts/cut_capacity.py`` on the placed and routed DEFs (specification, Routing capacity), and the first global route's overflow and congestion map in ``runs/17_compact_floorplan.rst``
+   * - C2
+     - Rounding the height down to whole rows at 65% gives 619 rows, an odd count whose rails do not pair, and rounding to the nearest even count gives 620 rows and 44,836 um2, over the 44,730 um2 ceiling.
+     - minor
+     - The floorplan rounds down to an even count of rows (618, 266.976 x 166.860 um, 44,548 um2) and down to whole sites.
+     - the floorplan stage's report, the floorplan and targets checks at level ``rde_compact``, and sign-off's ``die_area_um2`` goal
+   * - C3
+     - Counting M5 and M7 at a vertical cut would overstate the west-east capacity, because both run north to south.
+     - minor
+     - The estimate counts only M2, M4 and M6, and M5 and M7 serve only to climb to M6.
+     - ``scripts/cut_capacity.py``, which takes the horizontal layers from the technology LEF
+   * - C4
+     - The port-register skew limit could be read as 5% of the period (58.8 ps) or as 30 ps.
+     - minor
+     - The limit is 58.8 ps of the mean arrival, the larger of the two.
+     - sign-off's clocks check and the targets check on the compact layout
+   * - C5
+     - The link file's M4 obstruction stops 0.1 um short of its edges, and its write-mask nets each reach up to 17 pins of one edge.
+       In the compact layout, with no stripe over that edge, the router joined those pins along the strip inside the macro and into its M4 supply pins, and left 305 violations after five rounds.
+     - serious
+     - M4 routing obstructions close both strips, one spacing clear of the pins, and M5 is closed over the pin edge, so that each net's spine stands at least 0.4 um outside it.
+     - the detailed route of ``make compact`` (no violation), and sign-off's routing and DRC checks
 
 The review also worked through and found sound the timestamp wrap, the nine-pass limit with eight lists, bank steering of parks against resumes, context re-grant, the widths of the link entry and the state fields, the macro area (21,500 um2), the core outline (300 x 187 um at 52%), the SRAM power total (40.4 mW), the 8-cycle latency against 11, the one-cycle loops (estimated at 0.45 to 0.8 ns), and the reach of the ECO (no output flip-flop moves, and about 1,100 cells are estimated against 2,000 allowed).
+For the compact derivative it also found sound the outline at 618 rows (65.27% starting), 546 link pins on M4 alone in an 83.4 um span, the south pins in the south row's gaps, the 10 um port-register column in the edge strip, a static drop of about 2%, a leaf clock buffer in a 7 um channel, and the SRAM read paths at 1.176 ns.

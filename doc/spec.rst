@@ -552,6 +552,132 @@ At most 32% of the standard cells may be SLVT, as in the base.
 ``signoff/rde_1ghz.toml`` includes the grade's locked limits, whose SRAM powers are the base's full-rate figures scaled to 1 GHz (2.942 mW per 256x128, 2.118 mW per 256x64 and 64x256, 1.177 mW per 256x32 and 128x64), and keeps the base's ports, pin shapes and order, outline, clock tree and logic under ``[frozen]`` from ``build/pnr/final.def``.
 The targets check also holds every pin and the die to the base's final DEF, and the grade's LEF abstract is compared with the base's for outline and pins.
 
+Compact derivative
+------------------
+
+The compact derivative ``rde_compact`` is the base revision placed and routed again at 850 MHz in an outline of at most 44,730 um2, for a denser chip floorplan.
+Its RTL (frozen at 2ea3972), synthesized netlist, clocks, modes, constraints, port budgets, pin names and order, pin edges and layers are the base's.
+Its outline, macro arrangement, power grid, pin positions along each edge, placement, scan order, clock tree and routing are its own.
+The flow is the base's, run into ``build/rde_compact`` by ``make compact`` with ``flow/levels/rde_compact.tcl`` read over ``flow/settings.tcl``, so every value that the level file does not set is the base's.
+The base, the ECO revision and the speed grade are not changed by it.
+
+Outline
+^^^^^^^
+
+The outline ceiling is 65% starting utilization of the synthesized cells (7,573.5 um2) and macros (21,499.7 um2), or 44,728 um2, and the width is 1.6 times the height.
+At that area the height is 167.20 um, or 619.3 rows of 0.27 um.
+The height is rounded down to an even number of rows, so that the rails pair up and the ceiling holds, and the width down to whole sites of 0.054 um:
+
+==================  ==========  ============  ==========  ================
+Rounding            Rows        Core (um)     Area (um2)  Utilization
+==================  ==========  ============  ==========  ================
+down, even          618         266.976 x     44,548      65.27%
+                                166.860
+nearest, even       620         267.840 x     44,836      64.95%, over the
+                                167.400                   ceiling
+==================  ==========  ============  ==========  ================
+
+The floorplan stage takes ``row_rounding`` from the settings, ``nearest`` for the base and ``down`` here.
+
+Macro arrangement
+^^^^^^^^^^^^^^^^^
+
+Two 256x128 macros (84 um each) no longer stack in 166.86 um, so the twelve stay in one north row, and the short macros (33.6 to 46.8 um) in one south row.
+Between the rows the band is 36.02 um high, 33.86 um between the 1.08 um halos, against 56 um in the base.
+The arrangement follows the data flow through the macros:
+
+- A resume reads one context from bank 0 or bank 1, and the bank select is made per bit slice.
+  The park register writes each slice's 128 bits to both banks.
+  Bank 0 and bank 1 of one slice therefore face each other across one channel, so that the select stands at the channel's mouth and the park slice drives both macros from there.
+  No bank-wide read bus runs along the band, which in the base's order of banks (bank 0 in the west, bank 1 in the centre) crossed up to 512 more nets at the centre.
+- The two metadata macros take the same select, and face each other across the first channel in the south row.
+- The four key macros are read together by the compare, and face each other in pairs across the two eastern channels, with each action macro below its key's channel.
+- The link file faces the second channel and the program SRAM the third, so that the pick's pop and the program fields reach the band near the dispatcher and the key extraction.
+
+So every macro faces a channel, and none faces an edge strip:
+
+=========  ==============================================================================  ==================
+Row        West to east (pin edge)                                                         Channel
+=========  ==============================================================================  ==================
+north      bank 0 slice 0 (east), bank 1 slice 0 (west)                                    1, 28.9 to 35.9 um
+north      bank 1 slice 1 (east), bank 0 slice 1 (west)                                    2, 69.3 to 76.3 um
+north      bank 0 slice 2 (east), bank 1 slice 2 (west)                                    3
+north      bank 1 slice 3 (east), bank 0 slice 3 (west)                                    4
+north      key way 0 (east), key way 1 (west)                                              5
+north      key way 2 (east), key way 3 (west)                                              6, 231.1 to 238.1 um
+south      metadata bank 0 (east), metadata bank 1 (west)                                  1
+south      link file (west)                                                                2
+south      program SRAM (west)                                                             3
+south      action ways 0 and 1 (east, west), action ways 2 and 3 (east, west)              5 and 6
+=========  ==============================================================================  ==================
+
+Six channels of 7 um and 200.64 um of macros take 242.64 um, which leaves edge strips of 12.168 um.
+The west and east port-register columns (10 um, as in the base) fit in the strips.
+The channels keep the base's width because each one carries two macros' pins, the select or the compare inputs at its mouth, the leaf clock buffers and hold buffers.
+The south row leaves gaps of 8 to 33 um between its macros, and the south-west and south-east corners free, for the ingress, the egress queue and the south pins.
+
+The link file's own M4 obstruction stops 0.1 um short of both of its edges.
+Its write-mask nets each reach up to 17 pins of one edge, and in the first route the router joined them along that strip, inside the macro and into its M4 supply pins (305 violations after five rounds).
+The layout therefore closes both strips with M4 routing obstructions, one spacing clear of the pins, and closes M5 over the pin edge from 0.1 um inside to 0.4 um outside, so that the spine that joins each net's pins stands clear of the edge (``seal_macro_edges``).
+In the base the M5 stripes covered that edge and gave the same clearance.
+
+Routing capacity
+^^^^^^^^^^^^^^^^
+
+Only M2, M4 and M6 run west to east, and the macros block M1 to M4, so at a vertical cut through both rows the horizontal capacity is M2, M4 and M6 in the band and M6 over the macros.
+M5 and M7 add no west-east track and serve only to climb to M6.
+``scripts/cut_capacity.py`` counts the tracks at every vertical cut, less those that the grid's stripes and vias block at minimum spacing, and sets them against the signal nets whose pins span the cut.
+At the worst cut, beside the program SRAM, the compact layout gives (from its routed DEF):
+
+=============================  ========  =========  ===============  ======================
+Layer and region               Tracks    Blocked    Free (derated    Wires of the routed
+                                                    by 0.25)         layout
+=============================  ========  =========  ===============  ======================
+M2, band                       935       127        808 (606)        435
+M4, band                       751       125        626 (469)        452
+M6, band                       564       84         480 (360)        338
+M6, over the north row         1,312     180        1,132 (849)      210
+M6, over the south row         731       108        623 (467)        387
+all                                                 3,669 (2,751)    1,822
+=============================  ========  =========  ===============  ======================
+
+1,803 nets cross this cut, against 3,669 free tracks (0.49 of them, 0.66 after derating), while the band alone gives 1,914.
+The band alone therefore cannot carry the crossing buses once the router keeps a share of every track free, and M6 over the macro rows is the planned layer for the long buses (the forward header, metadata and state, and the park bus).
+In the base the worst cut has 1,979 nets against 4,907 tracks (0.54 derated), with 3,227 in the band.
+The channels' own cuts carry more (up to 2,200 nets at the third channel), where all layers are free.
+The first global route is judged against this estimate in ``runs/17_compact_floorplan.rst``.
+
+Pins
+^^^^
+
+The pins keep the base's names, edges, layers and order.
+The west link takes 25% to 75% and the east link 45% to 95% of the new edges (41.7 to 125.1 um and 75.1 to 158.5 um from the south corners), and the 546 pins of each link fit on M4 alone, three tracks apart (1,738 M4 tracks in 83.4 um).
+The south pins stand in the gaps of the new south row, and each chain's ``scan_in`` and ``scan_out`` in one of 32 equal shares of the free south edge, as in the base.
+
+Power grid
+^^^^^^^^^^
+
+The grid has the base's layers, widths and straps, with one change.
+The channels are 40.44 um apart, and at the base's M5 pitch of 5.4 um a stripe pair fell at a different place in each channel, in some within 0.3 um of a macro's pin edge.
+The M5 pairs are 5.76 um apart (120 M5 tracks) with the first pair centred in the first channel, so every channel has a pair within 0.6 um of its centre and at least 2.7 um from its pin edges.
+Every macro is at least 8.36 um wide, more than one pitch and a pair, so M5 lands on every macro's M4 supply pins.
+M6 (5.4 um), M7 (10.8 um), M8 and M9 (21.6 um) keep the base's pitches and offsets, and the power stage checks that every macro and cell is on the grid.
+With the same currents over a smaller core and 6% fewer M5 pairs, the static drop is expected at about 2%, against the base's 1.71%.
+
+Clock tree and scan
+^^^^^^^^^^^^^^^^^^^
+
+The tree has the base's structure: a leaf buffer within 20 um of each of the 21 SRAM clock pins before the tree is built, the register tree balanced by the tree builder, and the port registers within 58.8 ps of the mean arrival, the larger of 5% of the period and 30 ps.
+Scan flip-flops are swapped in after the floorplan and stitched by location into 32 chains after the first global placement, then re-ordered by leaf net after the tree, as in the base.
+
+Closure and sign-off
+^^^^^^^^^^^^^^^^^^^^
+
+Ideas are judged at placement or global route, from the congestion map, the overflow and the placed timing at SS with on-chip variation, uncertainty, scan flip-flops and clock gates.
+Detailed routing starts only with no overflow and every slack above minus 25 ps, as in the base.
+The targets are the base's: setup at or above 0 at SS in both modes, hold at or above +10 ps at FF after the post-route hold stage, static drop at most 3% per rail, SRAM clock-pin slew under 60 ps at TT, at most 32% SLVT, no signal above M7.
+``signoff/rde_compact.toml`` includes the compact limits, with the base's constraints and design file.
+
 Targets
 -------
 
