@@ -81,8 +81,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--map", action="store_true", help="print the die's windows, north up, with the number of draws that checked each")
-    parser.add_argument("--columns", nargs=2, type=int, metavar=("FIRST", "LAST"),
-                        help="also count the windows of these columns, west to east from 0, such as the east edge")
+    parser.add_argument("--columns", nargs=2, type=int, metavar=("FIRST", "LAST"), action="append", default=[],
+                        help="also count the windows of these columns, west to east from 0, such as the east edge; "
+                             "may be given again")
+    parser.add_argument("--rows", nargs=2, type=int, metavar=("FIRST", "LAST"), action="append", default=[],
+                        help="also count the windows of these rows, south to north from 0, such as the band between "
+                             "the macro rows; may be given again")
     parser.add_argument("--changed", nargs=2, metavar=("BASE_DEF", "DEF"),
                         help="also count the windows that hold a cell changed between two layouts")
     parser.add_argument("--with-fill", action="store_true",
@@ -114,12 +118,14 @@ def main():
         seen |= windows
         print(f"{folder}: {len(windows)} windows, {len(new)} not seen before, {len(seen)} of {total} in all")
     print(f"distinct windows: {len(seen)} of {total} ({100.0 * len(seen) / total:.1f}%)")
-    if args.columns:
-        first, last = args.columns
-        if not 0 <= first <= last < columns:
-            sys.exit(f"columns {first} to {last} are not within 0 to {columns - 1}")
-        band = {(column, row) for column in range(first, last + 1) for row in range(rows)}
-        print(f"columns {first} to {last}: {len(band & seen)} of {len(band)} windows "
+    groups = [("columns", first, last, columns, {(column, row) for column in range(first, last + 1) for row in range(rows)})
+              for first, last in args.columns]
+    groups += [("rows", first, last, rows, {(column, row) for row in range(first, last + 1) for column in range(columns)})
+               for first, last in args.rows]
+    for kind, first, last, count, band in groups:
+        if not 0 <= first <= last < count:
+            sys.exit(f"{kind} {first} to {last} are not within 0 to {count - 1}")
+        print(f"{kind} {first} to {last}: {len(band & seen)} of {len(band)} windows "
               f"({100.0 * len(band & seen) / len(band):.1f}%)")
         missing = sorted(band - seen, key=lambda window: (window[1], window[0]))
         if missing:
