@@ -35,6 +35,24 @@ rde_1ghz,setup_slack_ns,0.019719
 rde_1ghz,synth_cells,48058
 rde_1ghz,timed_endpoints,66872
 rde_1ghz,wire_length_um,786514
+rde_compact,bench_cycles,37103
+rde_compact,bench_one_pass_rate_pct,100
+rde_compact,bench_pass_rate_pct,99.95
+rde_compact,bench_peak_contexts_in_use,3
+rde_compact,bench_single_pass_latency_cycles,8
+rde_compact,cell_area_um2,9611.73
+rde_compact,core_area_um2,44547.6
+rde_compact,die_area_um2,44547.6
+rde_compact,excepted_endpoints,356
+rde_compact,exceptions,14
+rde_compact,hold_slack_ns,0.008934
+rde_compact,max_delays_ns,1.176
+rde_compact,period_ns,1.176
+rde_compact,power_mw,108.121
+rde_compact,setup_slack_ns,0.106796
+rde_compact,synth_cells,48058
+rde_compact,timed_endpoints,66872
+rde_compact,wire_length_um,785876
 rde_eco,bench_cycles,37103
 rde_eco,bench_one_pass_rate_pct,100
 rde_eco,bench_pass_rate_pct,99.95
