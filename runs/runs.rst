@@ -30,4 +30,14 @@ DRC draws, ECO and grade    15         DRC alone         \-      \-     \-      
 release 1.1, base           15         sign-off          +98.1   0      +12.2   0         0      9,481        16_release_1_1.rst
 release 1.1, ECO            15         sign-off          +84.5   0      +12.2   0         0      9,481        16_release_1_1.rst
 release 1.1, 1 GHz grade    15         sign-off          +19.7   0      +12.2   0         0      9,481        16_release_1_1.rst
+compact, first floorplan    15         detailed route    +40.7   0      +10.1   0         305    \-           17_compact_floorplan.rst
+compact, M5 in channels     15         detailed route    +60.3   0      +10.0   0         292    \-           17_compact_floorplan.rst
+compact, link edge on M4    15         detailed route    +82.1   0      +10.1   0         624    \-           17_compact_floorplan.rst
+compact, link edge on M5    15         sign-off          +104.5  0      +11.3   0         0      9,670        18_compact_closure.rst
+compact, base's pin order   15         GDS               +98.0   0      +15.1   0         0      9,612        18_compact_closure.rst
+DRC draws of the compact    15         DRC alone         \-      \-     \-      \-        0      \-           19_compact_drc.rst
+release 1.2, base           15         sign-off          +98.1   0      +12.2   0         0      9,481        20_release_1_2.rst
+release 1.2, ECO            15         sign-off          +84.5   0      +12.2   0         0      9,481        20_release_1_2.rst
+release 1.2, 1 GHz grade    15         sign-off          +19.7   0      +12.2   0         0      9,481        20_release_1_2.rst
+release 1.2, compact        15         sign-off          +106.8  0      +8.9    0         0      9,612        20_release_1_2.rst
 ==========================  =========  ================  ======  =====  ======  ========  =====  ===========  ==========================
