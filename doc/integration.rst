@@ -7,6 +7,8 @@ Two revisions are delivered: the base, for the chip's trial assembly, and the EC
 Both revisions have the same function and the same ports, and the ECO revision keeps the base clock tree cell for cell.
 The speed grade ``rde_1ghz`` is the base revision closed at 1 GHz for the chip's faster bin.
 It has the base's pins, outline, clock tree and port budgets, so it takes the base's place in the chip floorplan unchanged, and only the chip's clock and its own timing views differ.
+The compact derivative ``rde_compact`` is the base revision at 850 MHz in a smaller outline (266.976 x 166.860 um, 44,548 um2, against 298.944 x 186.840 um), for a denser chip floorplan.
+It has the base's function, ports, pin names and order along each edge, pin edges and layers, constraints and port budgets, and its own pin positions, clock tree and timing views.
 
 The ports and their protocol are given in the Interface chapter (``doc/interface.rst``), and the design, floorplan and budgets in the specification (``doc/spec.rst``).
 
@@ -16,6 +18,7 @@ Views
 The views of each revision are built by make from its routed database into a folder of their own.
 ``make views`` builds the base views in ``build/views_base`` from ``build/pnr``, and ``make views-eco`` builds those of the ECO revision in ``build/views_eco`` from ``build/eco``, once the ECO's own rules have brought that database up to date.
 ``make views-grade`` builds those of the speed grade in ``build/views_grade`` from ``build/rde_1ghz``, and fails unless its LEF abstract has the base's outline and every pin of the base's abstract with the same shapes and direction (``scripts/lef_compare.py``).
+``make views-compact`` builds those of the compact derivative in ``build/views_compact`` from ``build/rde_compact``, and fails unless its abstract has every pin of the base's abstract with the same direction and use, in the same order along each edge, in its own outline (``scripts/lef_compare.py --own-outline``).
 The database, the folder and the two SDC files of a revision are the variables ``VIEW_PNR_DIR``, ``VIEWS_DIR``, ``VIEW_FUNC_SDC`` and ``VIEW_SHIFT_SDC`` of ``flow/views.mk``.
 Every file in the folder is generated, and the runs that built both revisions' views are recorded in ``runs/09_views.rst``.
 
@@ -32,7 +35,7 @@ SDC              ``rde_func.sdc``, ``rde_shift.sdc``  standalone constraints, on
 pin order        ``rde_pins.txt``                     every signal pin with its edge, order, layer and centre
 ===============  ===================================  ============================================================================
 
-``make views`` also checks the form of every view and compares each Liberty view with the flat block, and ``make check-views`` (``make check-views-eco``, ``make check-views-grade``) compares the views' own timing with a sign-off run of the same layout.
+``make views`` also checks the form of every view and compares each Liberty view with the flat block, and ``make check-views`` (``make check-views-eco``, ``make check-views-grade``, ``make check-views-compact``) compares the views' own timing with a sign-off run of the same layout.
 The speed grade's SDC files are its own, at 1.000 ns, and its Liberty views are timed with them.
 The SRAM macros have typical-only timing views, so every delay in the block's Liberty that passes through a macro is an estimate carrying a 10% derate.
 
@@ -43,18 +46,19 @@ The port budgets count from the mean clock arrival at the block's registers, so 
 It is measured from the ``clk`` and ``cfg_clk`` pins to the register clock pins, midway between early and late arrival under the 5% derate, with SRAMs and clock gates left out.
 The figures below come from the views built on the sign-off extraction (``VIEW_EXTRACT=1``, see Parasitics) in the runs of ``runs/09_views.rst``, and the finish stage's SPEF gives ``clk`` 1.4 to 1.9 ps less.
 
-=============  ======  ===========  ===========  =============
-Clock          Corner  Base (ps)    ECO (ps)     1 GHz (ps)
-=============  ======  ===========  ===========  =============
-``clk``        SS      248.9        248.9        248.9
-``clk``        TT      184.7        184.7        184.7
-``clk``        FF      149.5        149.5        149.5
-``cfg_clk``    SS      106.0        106.0        106.0
-``cfg_clk``    TT      77.2         77.2         77.2
-``cfg_clk``    FF      61.4         61.4         61.4
-=============  ======  ===========  ===========  =============
+=============  ======  ===========  ===========  =============  ===============
+Clock          Corner  Base (ps)    ECO (ps)     1 GHz (ps)     Compact (ps)
+=============  ======  ===========  ===========  =============  ===============
+``clk``        SS      248.9        248.9        248.9          277.9
+``clk``        TT      184.7        184.7        184.7          205.4
+``clk``        FF      149.5        149.5        149.5          165.6
+``cfg_clk``    SS      106.0        106.0        106.0          105.3
+``cfg_clk``    TT      77.2         77.2         77.2           76.4
+``cfg_clk``    FF      61.4         61.4         61.4           60.6
+=============  ======  ===========  ===========  =============  ===============
 
 The speed grade keeps the base's clock tree, so its insertion delays are the base's (``rde_func_clocks.txt`` of ``build/views_grade``, from the run of ``runs/14_grade_closure.rst``).
+The compact derivative has a tree of its own, whose ``clk`` insertion is 29 ps longer at SS than the base's (``build/views_compact``, from the layout of ``runs/20_release_1_2.rst``), so a chip that takes it in place of the base must balance its clock pin to the derivative's figure.
 
 Constraints
 ~~~~~~~~~~~
@@ -154,6 +158,10 @@ The west link and the south pins are the same in both revisions.
 In the ECO revision only the east link (``out_*``, 546 pins) moves, by 40% of the east edge toward the south, and the exact position of every pin is in the pin order file of each revision's views (``rde_pins.txt``).
 The block routes no signal above M7, and uses M8 and M9 only for its supply straps.
 
+The compact derivative keeps the base's pin names, edges and layers and the base's order along each edge, at positions of its own.
+Its west link spans 25% to 75% of its west edge (41.7 to 125.1 um from the south-west corner) and its east link 45% to 95% of its east edge (75.1 to 158.5 um from the south-east corner), and its south pins stand in the gaps of its own south macro row.
+Every position is in the pin order file of its views (``build/views_compact/rde_pins.txt``).
+
 Power
 -----
 
@@ -165,6 +173,7 @@ The SRAMs are counted at full rate, 40.4 mW in all.
 On the testbench's workload run at 850 MHz, sign-off gives the block 108.0 mW in both revisions, 91.7 mW of it in the macros as their Liberty and the assumed full-rate figures state, so the figure is an estimate (``runs/12_release.rst``).
 The speed grade is held to the same 3% with the SRAM powers scaled to 1 GHz (47.5 mW in all), and on the same workload at 1 GHz sign-off gives it 125.5 mW, 107.4 mW of it in the macros, with a static drop of 2.00% on the worst rail (``runs/14_grade_closure.rst``).
 Its leakage is 2.59 mW at TT, nearly all of it the macros' typical figure, and its 292 cells of faster flavours add 0.57 uW to the standard cells' 11.9 uW.
+The compact derivative is held to the same 3% with the base's SRAM powers, and on the workload at 850 MHz sign-off gives it 108.1 mW, with a static drop of 1.19% on the worst rail, less than the base's because its cells lie nearer the supply pins (``runs/20_release_1_2.rst``).
 
 Scan
 ----

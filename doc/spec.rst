@@ -663,6 +663,7 @@ The M5 pairs are 5.76 um apart (120 M5 tracks) with the first pair centred in th
 Every macro is at least 8.36 um wide, more than one pitch and a pair, so M5 lands on every macro's M4 supply pins.
 M6 (5.4 um), M7 (10.8 um), M8 and M9 (21.6 um) keep the base's pitches and offsets, and the power stage checks that every macro and cell is on the grid.
 With the same currents over a smaller core and 6% fewer M5 pairs, the static drop is expected at about 2%, against the base's 1.71%.
+Sign-off measured 1.19% (``runs/20_release_1_2.rst``): the shorter distance from every cell to the M9 supply pins outweighs the denser current.
 
 Clock tree and scan
 ^^^^^^^^^^^^^^^^^^^
