@@ -26,14 +26,11 @@ Routing capacity and first global route
 The base's worst cut is 0.54.
 The largest buses at that cut run between the band's logic and the key extraction (341), the context store (172) and the compare (87), which are the forward header and the park path.
 
-The first global route (``11_global_route``, the clock-tree database, before repair) ended with no overflow:
-
-.. code-block:: text
-
-   [INFO GRT-9038] Overflow of the first routes: 36871 tracks on 8163 gcell edges, 8163 edges short of tracks.
-   [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 1 edges short of tracks.
-   [INFO GRT-9011] Tightest area (117.4, 41.0) (119.7, 43.3) um: 121% of what detailed routing can fill; 4.4% of the die is above 100%.
-   [INFO GRT-0018] Total wirelength: 917483 um
+The first global route (``11_global_route``, the clock-tree database, before repair) ended with no overflow.
+Its first routes were short of 36,871 tracks on 8,163 gcell edges, and its congestion rounds brought that to none.
+Its tightest area, (117.4, 41.0) to (119.7, 43.3) um, was filled to 121% of what detailed routing can use, and 4.4% of the die lay above 100%, as in the base.
+Its wirelength was 917,483 um (922,889 um in the base).
+The router's own lines are in ``tools/README.rst`` (Log excerpts).
 
 Its tightest area is at the west edge of the program SRAM, below the worst cut of the estimate.
 ``scripts/congestion_map.tcl`` (``make congestion-compact``) repeated the first global route on the fourth run's clock-tree database, with the same congestion report line for line as that run's log, and drew its maps.
