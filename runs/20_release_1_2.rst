@@ -3,7 +3,7 @@ Release 1.2 sign-off of the four levels
 
 Run: ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit f4d8ca3, with an empty ``build/``, started at 14:18 and run to its end without a stop (210 minutes, ``make`` exit 0).
 It synthesized the frozen RTL, ran the base flow to GDS, built the ECO revision and the speed grade on the base's routed database and the compact derivative from the synthesized netlist (21 minutes for all four), then signed the four levels off one at a time on 12 threads (base, ECO revision, speed grade, compact derivative), with the project's checks and the views of all four levels beside them, and compared the views with the sign-offs at the end.
-The local CI run (``.ci/run`` with an empty ``HOME``) of commit 0aa1899, whose flow is that of f4d8ca3 and whose make files lack only the congestion maps, passed in 26 minutes beside other runs.
+The local CI run (``.ci/run`` with an empty ``HOME``) passed on commit 0aa1899, whose flow is that of f4d8ca3, in 26 minutes beside other runs, and on commit aafdb2f, after the release records, in 29 minutes alone; the compact derivative's early sign-off on its placed DEF takes 8 of them.
 
 Layouts
 -------
