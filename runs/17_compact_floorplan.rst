@@ -38,6 +38,9 @@ The horizontal map shows the band's crowding over the program SRAM between x = 9
 So the band alone would not have carried the crossing buses, and the router put them on M6 over the macro rows as planned: at the worst cut 597 of 1,822 routed wires lie on M6 over the macros.
 After repair the global route gave +40.7 ps of setup at SS and +10.1 ps of hold at FF.
 
+The same maps of the released layout (final DEF d71a9621, ``make congestion-compact``) and of the base (``make congestion-map``) are committed as ``doc/images/rde_compact_congestion.png`` and ``doc/images/rde_congestion.png``: the worst horizontal layer of each gcell, white at 0% to red at 100% of its tracks and black above, macros outlined in blue.
+In the released layout the band's most crowded cut moved to the third channel's mouth (x = 107.7 um, 82% of 2,205 tracks), against 60% of 3,449 at the base's (x = 225.7 um), and 0.45% of the gcells have a horizontal layer above 100% (0.23% in the base).
+
 Detailed route
 --------------
 
