@@ -6,6 +6,7 @@ Every finding below comes with its failing case, and the plan in the specificati
 Findings R1 to R8 come from that review.
 Findings L1 to L7 were found later by reading the plan and the wrappers, and L8 to L10 while the testbench and the layout were built.
 Findings C1 to C4 come from the review of the compact derivative's plan against its budgets, and C5 was found in its first detailed route.
+Findings M1 to M12 come from a reading of the plan for spare cells, decap, clock leaves and hold margins against the budgets.
 Of these only L6 was seen in a simulation, of the reset synchronizer alone, which also showed the fixed synchronizer keeping the port closed.
 
 Testbench runs are named as in ``tb/``, and layout items by the flow stage or sign-off check that shows them.
@@ -155,6 +156,58 @@ Testbench runs are named as in ``tb/``, and layout items by the flow stage or si
      - serious
      - M4 routing obstructions close both strips, one spacing clear of the pins, and M5 is closed over the pin edge, so that each net's spine stands at least 0.4 um outside it.
      - the detailed route of ``make compact`` (no violation), and sign-off's routing and DRC checks
+   * - M1
+     - A metal-only change is drawn on a layout that the chip does not hold, such as the base's final DEF while the chip carries the ECO revision, or a release without spares.
+       Its new wires and cut tie nets then land on cells and tracks that differ from the chip's.
+     - serious
+     - Release 1.3 is a set of full-mask revisions, and any later metal-only change starts from the final DEF of its ECO revision.
+       Releases 1.0 to 1.2 have no spares.
+     - the DEF hashes of the release run
+   * - M3
+     - A cover of the band and the edge strips alone (36 clusters in the base and 19 in the compact at a 22 um radius) leaves the registers at the top of the 84 um north channels up to 94 um (base) and 103 um (compact) from a spare.
+       A change there needs a wire along most of a channel.
+     - serious
+     - The cover takes every row, with the north channels and the south gaps, and every sample is a candidate centre, so each 7 um channel has candidates.
+       On the release 1.2 rows it gives 55 clusters in the base and 49 in the compact, with every register within 23.3 um of one.
+     - the targets check of the largest register-to-cluster distance (at most 25 um)
+   * - M4
+     - At a few fF per decap cell, 100 pF of decap is about 25,000 cells.
+       Counted as standard cells they would dilute the SLVT share by about a third and raise the ECO's 4% allowance by about 1,000 cells, with no change to the logic.
+     - serious
+     - Spare, tie, decap, fill and tap cells are counted apart, and the cell count, the SLVT share and the ECO allowance are taken over functional cells alone.
+       The amount is sized to one cycle's switched charge, 40 pF (about 13,000 cells).
+     - the targets check, and the ECO's cell count
+   * - M5
+     - The compact's 20 west input registers ended at +8.9 ps at FF in release 1.2, under the +10 ps kept for flat chip timing.
+       With spares, a metal change repairs only the paths that it touches, so a level that ships under the margin keeps the shortfall until a full-mask revision.
+     - serious
+     - The +10 ps stands at every level of release 1.3.
+       The post-route hold stage lowers the minimum input delay of the west inputs and ``out_ready`` by ``port_hold_margin`` (8 ps) in its own session, so that the port paths are repaired to that much more margin than the others.
+     - the release's hold figures at FF at every level, with the port paths repaired to the port hold margin
+   * - M7
+     - The spare flip-flops are on no chain, because the chains are stitched before the spares are added.
+       A scan check that expects every flip-flop but the reset synchronizers on a chain then fails, and the specification's list of unscanned flip-flops is wrong.
+     - minor
+     - Stitching skips the spare flip-flops, the scan check allows for them, and the specification lists them with the reset synchronizers as the only unscanned flip-flops.
+     - the scan check
+   * - M8
+     - The 17 cells of a cluster have 36 inputs, so a single tie cell would drive 36 loads, over the fanout limit.
+     - minor
+     - Each tie cell drives at most 10 inputs, so a cluster has 4.
+     - sign-off's fanout check, and the targets check of tie fanout
+   * - M10
+     - Decap placed wherever rows are free fills the edge strips, where the port registers, their leaf buffers and the west hold repair stand, and where the ECO revision places its east port buffers beside their moved pins.
+       The ECO would then find no free sites there and move cells against its allowance.
+       Decap placed by register density alone also leaves none beside the macros' supply pins.
+     - serious
+     - No decap in the edge strips (``port_column_width`` plus 2 um) or within 2 um of a spare cluster, and the gaps beside macros come third in its order, after clock cells and register bins.
+     - the targets check of the kept-out regions, and the ECO's cell count
+   * - M12
+     - The specification gives the port-register skew limit as 58.8 ps (C4), but the project's own check holds the port registers to 30 ps, so a tree can pass sign-off and fail the project's check with no rule in the specification behind it.
+     - minor
+     - The specification states both, once: 58.8 ps in sign-off, the larger of 5% of the period and 30 ps, and 30 ps in the project's own check.
+       The leaf bounds keep a leaf's own wire skew to about a third of the 30 ps.
+     - sign-off's clocks check, and the targets check
 
 The review also worked through and found sound the timestamp wrap, the nine-pass limit with eight lists, bank steering of parks against resumes, context re-grant, the widths of the link entry and the state fields, the macro area (21,500 um2), the core outline (300 x 187 um at 52%), the SRAM power total (40.4 mW), the 8-cycle latency against 11, the one-cycle loops (estimated at 0.45 to 0.8 ns), and the reach of the ECO (no output flip-flop moves, and about 1,100 cells are estimated against 2,000 allowed).
 For the compact derivative it also found sound the outline at 618 rows (65.27% starting), 546 link pins on M4 alone in an 83.4 um span, the south pins in the south row's gaps, the 10 um port-register column in the edge strip, a static drop of about 2%, a leaf clock buffer in a 7 um channel, and the SRAM read paths at 1.176 ns.

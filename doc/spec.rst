@@ -326,7 +326,8 @@ Scan flip-flops are swapped in after the floorplan and stitched by location afte
 After the clock tree is built, each chain is re-ordered by clock leaf net, with the same flip-flops and the same ends, so that fewer chain hops cross between leaves and need hold buffers.
 Chains 0 to 30 hold the ``clk`` domain, balanced to within one flip-flop, and chain 31 holds the ``cfg_clk`` domain.
 With the 15,209 flip-flops of the synthesized netlist, a core chain is 486 long, which shifts in 4.9 us at 100 MHz.
-No chain ends on a synchronizer's first stage, and the reset synchronizers are the only unscanned flip-flops.
+No chain ends on a synchronizer's first stage.
+The reset synchronizers and the spare flip-flops, one in each spare cluster with its inputs tied low, are the only unscanned flip-flops.
 The kit's scan flip-flop has only an inverted output, so the chains invert, and a shift test must expect it.
 
 ``scan_en``, ``scan_in`` and ``scan_out`` are declared in the RTL, so the RTL, the LEF and the pin order agree from the first synthesis.
@@ -678,6 +679,182 @@ Ideas are judged at placement or global route, from the congestion map, the over
 Detailed routing starts only with no overflow and every slack above minus 25 ps, as in the base.
 The targets are the base's: setup at or above 0 at SS in both modes, hold at or above +10 ps at FF after the post-route hold stage, static drop at most 3% per rail, SRAM clock-pin slew under 60 ps at TT, at most 32% SLVT, no signal above M7.
 ``signoff/rde_compact.toml`` includes the compact limits, with the base's constraints and design file.
+
+Spare cells and decap
+---------------------
+
+From release 1.3 every level carries clusters of spare cells, so that a later fix of the logic can be made by a change of the metal layers alone, and decap cells between the supply rails.
+Release 1.3 is a set of full-mask revisions, because the spares and decap change the base layers of every level.
+Its ECO revision's final DEF is the layout from which any later metal-only change starts, since that is the layout the chip holds.
+Releases 1.0 to 1.2 have no spares.
+
+Spare clusters
+^^^^^^^^^^^^^^
+
+A metal-only change can use only the cells already in the layout, and a change that reaches a spare far from the register it mends adds a long wire to a path that was closed without it.
+Every placed register must therefore lie within ``spare_reach`` (25 um, from the register's cell centre to the nearest cluster centre) of a cluster.
+The clusters cover every standard-cell region: the band, the west and east edge strips, the north channels between the macros and the gaps of the south row.
+
+The stage ``flow/spares.tcl`` runs after scan stitching and before detailed placement (``8_spares.odb``).
+It samples the rows, which end at every macro's halo, on a 3 um grid, and adds clusters one at a time at the sample that covers most uncovered samples within ``spare_cover_radius`` (22 um), until every sample is covered.
+Every sample is also a candidate centre, so the 7 um channels (4.8 um between halos) get candidates of their own.
+The cover radius is 3 um short of the bound: a register can lie up to 2.1 um (half a diagonal of the grid) from the nearest sample, and the cluster itself spans about 1.4 by 1.6 um (``spare_cluster_rows``, six rows) around its centre, which the legalizer may shift.
+
+The cover of the release 1.2 rows, made with these settings, gives the counts below.
+Every register of those layouts lies within 23.3 um of a centre.
+
+=========  ==============  ========  ===========  ==========  =======================  ======================
+Level      Samples         Clusters  Spare cells  Tie cells   Share of functional      Share of functional
+                                                              cells                    cell area
+=========  ==============  ========  ===========  ==========  =======================  ======================
+base       3,636           55        935          220         1.7%                     1.3% (123 um2)
+compact    2,395           49        833          196         1.4%                     1.1% (109 um2)
+=========  ==============  ========  ===========  ==========  =======================  ======================
+
+These are estimates, because the layouts of release 1.3 are placed again with the spares in them.
+The cluster count, the largest register-to-cluster distance and the spare and tie cell counts of each level are reported by the targets check and recorded in ``runs/21_spares_decap.rst``.
+
+Each cluster holds the 17 RVT cells of ``spare_cells``, chosen for the repairs that a metal change most often needs:
+
+=====================  =====  ==========================================================================
+Cell                   Count  Use
+=====================  =====  ==========================================================================
+``INVx2``              3      inversion of a control or enable, and a polarity fix on either side of a gate
+``NAND2x1``            2      gating and decode, with an inverter any AND or OR
+``NAND2x2``            1      as above, for a larger load
+``NOR2x1``             2      gating and decode
+``AND2x2``             1      qualifying a condition in one cell
+``OR2x2``              1      as above
+``AO21x1``             1      a term added to an enable or a select
+``OA21x2``             1      a term masked out of an enable or a select
+``AO22x1``             1      a two-way select
+``XOR2x1``             1      a polarity that depends on a signal, a compare bit
+``XNOR2x1``            1      as above
+``BUFx8``              1      a long new net, such as a control taken across a macro row
+``SDFHx1``             1      a missing pipeline stage or a state bit
+=====================  =====  ==========================================================================
+
+Names end in ``_ASAP7_75t_R``.
+The logic cells of cluster ``NN`` (two digits from 00) are ``spare_NN_k``, with ``k`` the index in ``spare_cells``, and its tie cells and their nets are ``spare_NN_tiek``.
+
+Every spare input, the flip-flop's ``CLK``, ``D``, ``SI`` and ``SE`` included, is tied to a ``TIELOx1_ASAP7_75t_R`` of its own cluster, and no tie cell drives more than ``spare_tie_fanout`` (10) inputs.
+The 17 cells have 36 inputs (4 each on the flip-flop and ``AO22x1``, 3 each on ``AO21x1`` and ``OA21x2``, 2 each on the nine two-input gates, and 1 each on the inverters and the buffer), so a cluster has 4 tie cells, with 10, 10, 10 and 6 loads.
+The outputs are left open.
+A metal change cuts a spare input from its tie net and connects it where it is needed.
+
+The spare cells and tie cells are dont_touch from the spare stage on, so that no repair or resize of a later stage uses or removes them.
+The spare flip-flop is left free until the clock tree is built and is dont_touch from then on, because the tree builder stops on a dont_touch flip-flop.
+Its clock pin is tied low, so it is not a sink of the tree and has no clock until a change connects one.
+It is not stitched into a chain, because the chains are stitched before the spares are added, and the scan check allows for it.
+
+Decap
+^^^^^
+
+The stage ``flow/decap.tcl`` places the kit's decap cells ``DECAPx10``, ``DECAPx6``, ``DECAPx4``, ``DECAPx2`` and ``DECAPx1`` (RVT) on the globally routed layout (``11_decap.odb``).
+It runs after the tree, whose buffers and gates come first in its order, and before detailed routing, because a cell added after routing can break the spacing to wires already drawn.
+Each free gap of a row gets the largest cells that fit, and the decap is placed FIRM, so that the legalizer of later stages places new cells round it.
+The gaps are taken in this order:
+
+1. gaps within 3 um of a clock buffer or clock gate (``decap_clock_reach``), whose currents are the largest and flow at every edge;
+2. gaps in 10 um bins (``decap_bin``) ordered by their count of register clock pins, the proxy for the workload's switching power, since clock pins switch every cycle;
+3. gaps within 3 um of a macro, which face the macros' supply pins.
+
+No decap is placed in the west and east edge strips of the core, each ``port_column_width`` (10 um) plus ``decap_keepout`` (2 um) wide.
+These hold the port registers and their leaf buffers, the west hold repair, and the sites where the ECO revision places its east port buffers beside their moved pins.
+None is placed within 2 um of a spare cluster's box either, so that the wires of a metal change can reach the spares' pins.
+
+The amount is sized to the charge that the cells switch in one cycle.
+On the workload at TT sign-off gives the block 108.0 mW, of which the macros take 91.7 mW, so the standard cells switch C = P / (V^2 f) = 16.3 mW / ((0.7 V)^2 x 850 MHz), or about 39 pF, in each cycle.
+``decap_target_ff`` is set to 40 pF, the same as that switched capacitance.
+
+The block also decouples itself.
+A net that holds its value in a cycle keeps its capacitance across the rails through its driver's conducting transistor when it holds a 1, and gives little when it holds a 0, and an input pin in either state has about half its gate capacitance on a conducting transistor.
+The intrinsic decoupling is therefore estimated as half the capacitance of the nets that do not switch.
+The release 1.2 base has 144.3 pF of signal and clock wire (its SPEF) and 111.3 pF of cell input pins (TT Liberty), so about (255.6 - 39) / 2, or 110 pF, and the compact the same within 2 pF.
+The droop below is the bound for one cycle's switched charge (27 pC) drawn at once from the block's own capacitance, with no current from the chip's grid in that time, V x C_switched / (C_switched + C_block).
+It is a bound and not a prediction.
+The block's grid, about 0.08 ohm from its supply pins by the static drop, refills that capacitance in about 12 ps, so the droop that the cells see is set mostly by the chip's supply network and package, which only the chip's own analysis holds.
+
+==========================  ===================  ============  ==============
+Case                        Block capacitance    Droop bound   Share of 0.7 V
+==========================  ===================  ============  ==============
+without explicit decap      110 pF               184 mV        26%
+with 40 pF of decap         150 pF               145 mV        21%
+==========================  ===================  ============  ==============
+
+Sign-off checks only the static drop, so this amount rests on the estimate above and is not measured.
+
+No Liberty of the kit describes the decap cells.
+``DECAPxN`` has N times the fins of ``INVx1_ASAP7_75t_R``, so its capacitance is taken as N times the input capacitance of ``INVx1_ASAP7_75t_R`` at TT in the kit's Liberty, 0.620 fF, or 6.20 fF for ``DECAPx10``.
+A small-signal simulation of the kit's extracted ``DECAPx10`` and ``DECAPx1`` netlists with its TT transistor models gives 5.36 and 0.56 fF at 0.7 V, so the estimate may be about 14% high, and the 40 pF by this count about 35 pF by the netlists.
+40 pF is 64,500 units of ``DECAPx1``.
+Filled into the gaps of the release 1.2 layouts outside the edge strips, largest cells first, it takes about 13,000 cells (3,400 of them ``DECAPx10``) and 2,300 um2 in the base, and 14,000 cells and 2,300 um2 in the compact, about a quarter of the functional cell area.
+These figures are estimates, and the decap count, its capacitance by the same count and the cells in each priority are reported by the targets check and recorded in ``runs/21_spares_decap.rst``.
+
+A decap cell has no transistor off with a voltage across it, so it leaks only through its gates.
+The same simulation gives 19 pW for ``DECAPx10`` and 1.6 pW for ``DECAPx1``, about 0.12 uW for 40 pF.
+N times the leakage of ``INVx1_ASAP7_75t_R`` at TT (51 pW in the Liberty) gives 3.3 uW, an upper bound.
+Either is an estimate.
+At TT the speed grade's run gave 11.9 uW of leakage in the standard cells and 2.59 mW in the whole block, nearly all of it the macros' (``runs/14_grade_closure.rst``), so even the upper bound adds under 0.2% to the block.
+
+Counting
+^^^^^^^^
+
+Spare logic cells, tie cells, decap, fill and tap cells are counted apart from the functional cells.
+The cell count against the plan's estimate of about 50,000, the SLVT share (at most 32%) and the ECO revision's allowance of 4% are all taken over functional cells alone, so that cells which carry no logic neither dilute the SLVT share nor enlarge the number of cells that the ECO may change.
+The ECO's count reports spares, ties and decap apart from the functional cells, and only functional cells count against its allowance.
+
+Clock tree leaves
+^^^^^^^^^^^^^^^^^
+
+Every leaf net, a clock buffer and the register clock pins it drives, is held to ``clock_leaf_max_sinks`` (48) sinks and ``clock_leaf_max_span`` (30 um), the half-perimeter of the box of the driver and its sinks.
+The bounds come from the clock-pin slew, which must stay under 60 ps at TT, and from the port-register skew rule.
+
+The load of a leaf is its sinks and its wire.
+A register clock pin (``SDFHx1``) loads 0.477 fF at TT and 0.448 fF at SS.
+The routed leaves of release 1.2 have about 0.78 sqrt(N A) um of wire for N sinks in a box of area A (their SPEF), and the clock layers M4 to M7 carry 0.15 to 0.19 fF and 12 to 20 ohm per um (``setRC.tcl``), of which M5 (0.172 fF and 19.3 ohm per um) is taken.
+A leaf of 48 sinks in a square box of 30 um half-perimeter thus loads 22.9 fF of pins and 13.9 fF of wire.
+The table gives the slew at the last sink for a ``BUFx12f_ASAP7_75t_L`` driver with a 40 ps input slew, from the kit's output-transition tables, with the wire's Elmore delay added in quadrature, for the driver at the centre of the sinks and at a corner of their box.
+
+=======  ===========  =========  =========================  =========================
+Sinks    Span (um)    Load (fF)  Slew, driver at centre     Slew, driver at a corner
+                                 (TT / SS, ps)              (TT / SS, ps)
+=======  ===========  =========  =========================  =========================
+32       30           27         25 / 34                    29 / 37
+48       30           37         33 / 45                    39 / 49
+64       30           47         41 / 55                    48 / 60
+48       40           41         38 / 51                    49 / 59
+64       40           52         47 / 62                    61 / 72
+=======  ===========  =========  =========================  =========================
+
+At 48 sinks and 30 um the slew stays under 40 ps at TT and 50 ps at SS wherever the driver stands in the box, which leaves room for a slower input slew and for the sign-off extraction.
+One step further in either bound brings SS to the 60 ps that TT must keep, and both together pass it at TT.
+The same model gives 50.2 ps for the compact's worst clock pin of release 1.2 (below), against 53.4 ps measured.
+Within a leaf the wire adds at most 11 ps between the nearest and farthest sink at TT (5 ps with the driver at the centre), about a third of the project's skew rule, and the tree balances the rest.
+
+Port registers are clocked within 58.8 ps of the mean arrival in sign-off, the larger of 5% of the period and 30 ps, and within 30 ps in the project's own check.
+The port registers stand in the 10 um columns at the west and east edges, up to about six a micron of column (545 west registers over 89 um in the base).
+48 of them take about 8 um of column, so for a port leaf the sink bound decides, and the leaf spans about 18 um.
+
+The flow holds every tree to the bounds right after the tree is built (``flow/cts.tcl``).
+A leaf within the sink bound whose sinks alone span at most 24 um (0.8 of the span bound) keeps its buffer, moved to its sinks' centre.
+Any other leaf over a bound is split at the median of the longer side of its sinks' box into two leaves, each with a buffer of the leaf's cell at its sinks' centre and both fed from the net that fed the original buffer, so the depth of the tree does not change.
+The halves are split again until each fits, and detailed placement then legalizes the moved buffers.
+
+In release 1.2 the tree builder's largest leaves held 63 sinks (base) and 64 sinks (compact), and 43 of the base's 490 leaves and 33 of the compact's 595 had more than 48.
+About half the leaves of both levels spanned more than 30 um, and a quarter more than 37 um, so the trees of release 1.3 have more leaves.
+The compact's worst clock-pin slew was 53.4 ps at TT, at ``u_ingress.port_header[349]`` on ``clknet_leaf_5__017340_``, whose ``BUFx12f`` stood 21 um from its 53 sinks (an 8.5 x 7.8 um box, 37 um of span with the driver), and the base's was 37.9 ps.
+
+Hold at every level
+^^^^^^^^^^^^^^^^^^^
+
+Hold at FF must be at least +10 ps after the post-route hold stage at every level of this release, as kept for flat chip timing.
+A metal-only change can repair only the paths it touches with the spares near them, so the margin that the chip's flat timing needs must already be in every level's layout.
+
+In release 1.2 the compact's 20 west input registers ended at +8.9 ps in sign-off, while the flow read them at +15.1 ps and more (7.2 ps apart at the worst).
+1.9 ps of the difference lies in the reference register of the input delay, which the flow picks in a session with both corners loaded and sign-off at FF alone, and the rest in the two extractions.
+The post-route hold stage therefore lowers the minimum input delay of the west inputs and ``out_ready`` by ``port_hold_margin`` (8 ps, more than the 7.2 ps) in its own session, so that the port paths are repaired to that much more margin than the others.
+The constraints of every other stage and of sign-off are unchanged.
 
 Targets
 -------
