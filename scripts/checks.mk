@@ -52,7 +52,8 @@ check-xprop: NETLIST_TOP = rde_xprop_tb
 check-xprop: $(CHECKS_DIR)/cells.v
 	$(call netlist_bench,xprop,XPROP,tests/xprop/rde_xprop_tb.sv,)
 
-# latency from the testbench's own run, clock arrivals from the layout with its tree
+# latency from the testbench's own run, clock arrivals at the slow corner and
+# leaf nets at the typical one from the layout with its tree, both runs side by side
 check-targets:
 	mkdir -p $(CHECKS_DIR)
 	run=$$($(PYTHON) -c 'import json; print(next((run for run in json.load(open("design.json"))["bench"]["plusargs"] if "+test=latency" in run.split()), ""))'); \
@@ -63,14 +64,20 @@ check-targets:
 	  echo "design.json lists no run with +test=latency" > $(CHECKS_DIR)/latency.log; \
 	fi
 	if [ -f "$(CLOCK_DEF)" ]; then \
-	  $(HELD_SCAN) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_REPORT=$(CHECKS_DIR)/clock_tree.rpt \
-	    timeout 1800 $(OPENROAD) -exit -no_init -threads 4 scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree.log 2>&1 \
-	    || echo "failed $(CHECKS_DIR)/clock_tree.log" > $(CHECKS_DIR)/clock_tree.rpt; \
+	  for run in slow:tree typical:leaves; do \
+	    report=$(CHECKS_DIR)/clock_$${run#*:}; \
+	    $(HELD_SCAN) CLOCK_CORNER=$${run%:*} CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC) \
+	      CLOCK_REPORT=$$report.rpt timeout 1800 $(OPENROAD) -exit -no_init -threads 2 scripts/clock_tree.tcl > $$report.log 2>&1 \
+	      || echo "failed $$report.log" > $$report.rpt & \
+	  done; \
+	  wait; \
 	else \
 	  echo "missing $(CLOCK_DEF)" > $(CHECKS_DIR)/clock_tree.rpt; \
+	  echo "missing $(CLOCK_DEF)" > $(CHECKS_DIR)/clock_leaves.rpt; \
 	fi
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) scripts/check_targets.py --def $(CHECK_DEF) --synth-netlist $(RDE_NETLIST) --netlist $(CHECK_NETLIST) \
-	  --settings flow/settings.tcl $(LEVEL_SETTINGS) --clock-report $(CHECKS_DIR)/clock_tree.rpt --latency-log $(CHECKS_DIR)/latency.log \
+	  --settings flow/settings.tcl $(LEVEL_SETTINGS) --clock-report $(CHECKS_DIR)/clock_tree.rpt \
+	  --clock-leaves $(CHECKS_DIR)/clock_leaves.rpt --latency-log $(CHECKS_DIR)/latency.log \
 	  $(TARGET_OPTIONS) \
 	  | tee $(CHECKS_DIR)/targets.rpt; \
 	exit $${PIPESTATUS[0]}

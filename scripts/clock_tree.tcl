@@ -32,7 +32,24 @@ if {!$built} {
   exit
 }
 
-source flow/libraries.tcl
+# the leaf report is taken at the typical corner, the sink arrivals at the slow one
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+if {$corner eq "typical"} {
+  foreach vt $cell_vts {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_*.lib*] 0]
+    }
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    read_liberty $platform_dir/lib/NLDM/$macro.lib
+  }
+} elseif {$corner eq "slow"} {
+  source flow/libraries.tcl
+} else {
+  error "clock tree: no corner $corner"
+}
+puts $report "corner $corner"
 set ::clock_tree_built 1
 read_sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "sdc/rde_func.sdc"}]
 set_propagated_clock [all_clocks]
@@ -67,6 +84,64 @@ proc sink_line {class side pin} {
   set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
   format "sink %s %s %s %.2f %.2f %s" [join $clocks ,] $class $side $arrival [get_property $pin slew_max_rise] \
     [get_full_name $pin]
+}
+
+# leaf nets: every net on a register clock pin, with its driver, its loads, the
+# half-perimeter of the cell centres of both, and the worst slew at its register pins
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+if {$corner eq "typical"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  set registers {}
+  foreach inst [get_cells -hierarchical *] {
+    if {![is_flop $inst] || [string match spare_* [get_full_name $inst]]} {
+      continue
+    }
+    set pin [clock_pin $inst]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+      error "clock tree: [get_full_name $pin] is on no net"
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set name [$net getName]
+    dict incr registers $name
+    if {![dict exists $leaves $name] || $slew > [dict get $leaves $name slew]} {
+      dict set leaves $name [dict create net $net slew $slew pin [get_full_name $pin]]
+    }
+  }
+  dict for {name leaf} $leaves {
+    set net [dict get $leaf net]
+    set driver "-"
+    set points {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lappend points [centre [[$iterm getInst] getBBox]]
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      } else {
+        incr sinks
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend points [centre [$bterm getBBox]]
+      set driver "port:[$bterm getName]"
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    puts $report [format "leaf %d %d %.3f %.2f %s %s %s" $sinks [dict get $registers $name] $span \
+      [dict get $leaf slew] $driver $name [dict get $leaf pin]]
+  }
+  puts $report "leaves [dict size $leaves]"
+  close $report
+  exit
 }
 
 # port registers: launch to an output or capture from an input through logic alone

@@ -1,38 +1,41 @@
 #!/usr/bin/env python3
 """Counts the cells that an ECO added, resized, moved or removed, against the base layout's DEF.
 
-Fill and tap cells are counted apart from the standard cells, and macros too.
-The check fails when the changed standard cells exceed the limit, given as a
-share of the base's standard cells, or when a tap or a macro changed at all.
+The limit is a share of the base's functional cells, and only functional cells
+count against it: spare cells and their ties, decap, fill and tap cells are
+counted apart, and macros too. The check also fails when a tap or a macro
+changed at all.
 """
 
 import argparse
 import re
 import sys
 
+from cell_classes import MACRO, class_of
 from eco_def import Unreadable, read_components
 
-FILL = re.compile(r"^FILLER")
-TAP = re.compile(r"^TAPCELL")
-MACRO = re.compile(r"^fake(ram|regfile)")
+KINDS = ("functional", "spare", "decap", "tap", "macro", "fill")
 
 
-def kind_of(master):
-    if FILL.match(master):
-        return "fill"
-    if TAP.match(master):
-        return "tap"
+def kind_of(master, name):
     if MACRO.match(master):
         return "macro"
-    return "standard"
+    kind = class_of(master, name)
+    if kind in ("spare", "spare tie"):
+        return "spare"
+    if kind == "filler":
+        return "fill"
+    if kind in ("decap", "tap"):
+        return kind
+    return "functional"
 
 
 def compare(base, eco):
     counts = {kind: {"base": 0, "added": 0, "resized": 0, "moved": 0, "removed": 0}
-              for kind in ("standard", "tap", "macro", "fill")}
+              for kind in KINDS}
     examples = {}
     for name, (master, x, y, orient) in base.items():
-        kind = kind_of(master)
+        kind = kind_of(master, name)
         counts[kind]["base"] += 1
         if name not in eco:
             change = "removed"
@@ -48,7 +51,7 @@ def compare(base, eco):
         examples.setdefault((kind, change), name)
     for name, (master, *_) in eco.items():
         if name not in base:
-            kind = kind_of(master)
+            kind = kind_of(master, name)
             if kind != "fill":
                 counts[kind]["added"] += 1
                 examples.setdefault((kind, "added"), name)
@@ -68,7 +71,7 @@ def main():
     parser.add_argument("--base", required=True, help="routed DEF of the base layout")
     parser.add_argument("--eco", required=True, help="routed DEF of the ECO")
     parser.add_argument("--settings", default="eco/settings.tcl", help="ECO settings with eco_cell_limit")
-    parser.add_argument("--limit", type=float, help="share of the base's standard cells, in place of the settings'")
+    parser.add_argument("--limit", type=float, help="share of the base's functional cells, in place of the settings'")
     arguments = parser.parse_args()
 
     try:
@@ -80,25 +83,25 @@ def main():
         return 1
 
     counts, examples = compare(base, eco)
-    standard = counts["standard"]
-    if standard["base"] == 0:
-        print(f"FAIL     eco cells: no standard cell in {arguments.base}")
+    functional = counts["functional"]
+    if functional["base"] == 0:
+        print(f"FAIL     eco cells: no functional cell in {arguments.base}")
         return 1
 
     print(f"{'kind':<10} {'base':>8} {'added':>8} {'resized':>8} {'moved':>8} {'removed':>8}")
-    for kind in ("standard", "tap", "macro"):
+    for kind in KINDS[:-1]:
         row = counts[kind]
         print(f"{kind:<10} {row['base']:>8} {row['added']:>8} {row['resized']:>8} {row['moved']:>8} {row['removed']:>8}")
-    eco_fill = sum(1 for master, *_ in eco.values() if kind_of(master) == "fill")
+    eco_fill = sum(1 for name, (master, *_) in eco.items() if kind_of(master, name) == "fill")
     print(f"{'fill':<10} {counts['fill']['base']:>8}   placed anew after the ECO: {eco_fill}")
     for (kind, change), name in sorted(examples.items()):
         print(f"example {kind} {change}: {name}")
 
-    changed = standard["added"] + standard["resized"] + standard["moved"] + standard["removed"]
-    allowed = limit * standard["base"]
+    changed = functional["added"] + functional["resized"] + functional["moved"] + functional["removed"]
+    allowed = limit * functional["base"]
     passed = changed <= allowed
-    print(f"{'PASS' if passed else 'FAIL':<8} eco cells: {changed} standard cells changed, "
-          f"{100 * changed / standard['base']:.2f}% of the base's {standard['base']} "
+    print(f"{'PASS' if passed else 'FAIL':<8} eco cells: {changed} functional cells changed, "
+          f"{100 * changed / functional['base']:.2f}% of the base's {functional['base']} "
           f"(limit {100 * limit:g}%, {int(allowed)} cells)")
 
     fixed = {kind: sum(counts[kind][change] for change in ("added", "resized", "moved", "removed"))

@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from cell_classes import SPARE_NAME
+
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\[\d+(?::\d+)?\]|\d*'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[().,;{}=]")
 SCAN_FLOP = re.compile(r"SDFH")
 BUFFER = re.compile(r"(BUFx|HB\d|CKBUF)")
@@ -149,8 +151,11 @@ def main():
         print(f"ERROR  {error}")
         return 2
 
-    scan_flops = sum(1 for master, pins in cells.values() if SCAN_FLOP.match(master))
-    stitched = sum(len(chain) for chain, inverts in chains)
+    # spare flip-flops are never stitched, and every other scan flop must be
+    scan_flops = {name for name, (master, pins) in cells.items() if SCAN_FLOP.match(master)}
+    spares = {name for name in scan_flops if SPARE_NAME.match(name)}
+    functional = scan_flops - spares
+    stitched = {flop for chain, inverts in chains for flop in chain}
     lengths = [len(chain) for chain, inverts in chains]
     with open(arguments.out, "w") as handle:
         handle.write(f"localparam int CHAINS = {arguments.chains};\n")
@@ -158,12 +163,18 @@ def main():
         handle.write(f"localparam bit CHAIN_INVERTS [CHAINS] = "
                      f"'{{{', '.join(str(inverts) for chain, inverts in chains)}}};\n")
         handle.write(f"localparam int LONGEST_CHAIN = {max(lengths)};\n")
-    print(f"{arguments.chains} chains of {min(lengths)} to {max(lengths)} flops, {stitched} stitched "
-          f"of {scan_flops} scan flops")
-    if stitched != scan_flops:
-        print(f"ERROR  {scan_flops - stitched} scan flops are in no chain")
-        return 1
-    return 0
+    print(f"{arguments.chains} chains of {min(lengths)} to {max(lengths)} flops, {len(stitched & functional)} stitched "
+          f"of {len(functional)} functional scan flops, {len(spares)} spare scan flops")
+    status = 0
+    unstitched = sorted(functional - stitched)
+    if unstitched:
+        print(f"ERROR  {len(unstitched)} functional scan flops are in no chain, first {unstitched[0]}")
+        status = 1
+    stitched_spares = sorted(spares & stitched)
+    if stitched_spares:
+        print(f"ERROR  {len(stitched_spares)} spare flops are on a chain, first {stitched_spares[0]}")
+        status = 1
+    return status
 
 
 if __name__ == "__main__":
