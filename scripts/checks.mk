@@ -29,7 +29,9 @@ $(CHECKS_DIR)/cells.v: scripts/netlist_cells.py
 	mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/netlist_cells.py --kit $(CELL_MODELS) --out $@
 
-# NAME VERDICT BENCH WORDS: one netlist testbench, which passes on exit 0 and a last line of VERDICT PASS
+# NAME VERDICT BENCH WORDS: one netlist testbench, which passes on exit 0 and a single verdict line,
+# VERDICT PASS. The verdict is looked for anywhere in the log, because the simulator can print a
+# summary of its warnings after the testbench ends (a spare tie cell and its net share a name).
 netlist_bench = \
 	mkdir -p $(CHECKS_DIR)/$(1); \
 	printf '%s\n' $(3) $(CHECK_NETLIST) $(NETLIST_MODELS) $(CHECKS_DIR)/cells.v > $(CHECKS_DIR)/$(1)/files.f; \
@@ -37,7 +39,7 @@ netlist_bench = \
 	status=0; \
 	timeout $(CHECK_TIMEOUT_S) $(SIM_NETLIST) $(4) -f $(CHECKS_DIR)/$(1)/files.f > $$log 2>&1 || status=$$?; \
 	grep -iE '(: [0-9]+ passed, [0-9]+ failed|pass$$|fail$$|error)' $$log | tail -n 12; \
-	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "$(2) PASS" ]; then \
+	if [ $$status -ne 0 ] || [ "$$(grep -E '^$(2) (PASS|FAIL)' $$log)" != "$(2) PASS" ]; then \
 	  echo "$(1): failed with exit $$status, see $$log"; \
 	  exit 1; \
 	fi
