@@ -1,5 +1,5 @@
 """Draws a routed DEF as a PNG picture (klayout -zz -rd def_file= -rd picture_file= -rd settings_file=,
-and -rd swap_file= to mark the cells that changed flavour)."""
+-rd swap_file= to mark the cells that changed flavour, -rd picture_width= for a width other than 1000 pixels)."""
 
 import os
 import re
@@ -32,6 +32,10 @@ LINK_COLORS = {"west": 0xe8541c, "east": 0x1c64e8}
 SWAP_COLORS = {"L": 0xd6249f, "SL": 0xe81c1c}
 SWAP_NAMES = {"L": "swapped to LVT", "SL": "swapped to SLVT"}
 SWAP_MARK_UM = 1.6
+DECAP_COLOR = 0xf2c40f
+SPARE_COLOR = 0x101010
+SPARE_MARGIN_UM = 1.2
+LABEL_BACK_COLOR = 0xffffff
 
 
 def read_settings(path):
@@ -80,22 +84,38 @@ def read_swaps(path):
     return swaps
 
 
-def def_places(path, names):
-    """Lower-left corner and master of the named components of a DEF, in um."""
+def def_places(path, wanted):
+    """Master, lower-left corner in um and orientation of the components of a DEF whose names pass wanted."""
     places = {}
     scale = None
-    component = re.compile(r"^-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    in_components = False
+    component = re.compile(r"^-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
     with open(path) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             if line.startswith("UNITS DISTANCE MICRONS"):
                 scale = float(line.split()[3])
-                continue
-            match = component.match(line.strip())
-            if match and scale:
-                name = match.group(1).replace("\\", "")
-                if name in names:
-                    places[name] = (match.group(2), int(match.group(3)) / scale, int(match.group(4)) / scale)
+            elif line.startswith("COMPONENTS "):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components and line.lstrip().startswith("-"):
+                words = line.split()
+                name = words[1].replace("\\", "") if len(words) > 1 else ""
+                if not wanted(name):
+                    continue
+                match = component.match(line.strip())
+                if not match or not scale:
+                    fail(f"picture: {path}:{number}: unparsed component: {line.rstrip()}")
+                places[name] = (match.group(2), int(match.group(3)) / scale, int(match.group(4)) / scale, match.group(5))
     return places
+
+
+def cell_box(place, sizes):
+    master, x, y, orientation = place
+    width, height = sizes[master]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return db.DBox(x, y, x + width, y + height)
 
 
 def text_shape(string, dbu, height, rotation, anchor):
@@ -151,7 +171,9 @@ def main():
     cell_layer = layout.layer(db.LayerInfo("STDCELL"))
     fill_layer = layout.layer(db.LayerInfo("FILL"))
     macros = set(settings["macro_masters"])
-    filler = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+    decap_layer = layout.layer(db.LayerInfo("DECAP"))
+    filler = re.compile(r"^(FILLER|TAPCELL)")
+    decap = re.compile(r"^DECAPx\d+_")
     for cell in layout.each_cell():
         if cell.name not in sizes:
             continue
@@ -159,6 +181,8 @@ def main():
             target = macro_layer
         elif filler.match(cell.name):
             target = fill_layer
+        elif decap.match(cell.name):
+            target = decap_layer
         else:
             target = cell_layer
         width, height = sizes[cell.name]
@@ -166,6 +190,7 @@ def main():
     macro_count = sum(instance.size() for instance in top.each_inst() if instance.cell.name in macros)
     if macro_count == 0:
         fail(f"picture: no macro of {sorted(macros)} in {def_file}")
+    decap_count = sum(instance.size() for instance in top.each_inst() if decap.match(instance.cell.name))
 
     outline = find_layer("OUTLINE", 0)
     die = top.bbox_per_layer(outline) if outline is not None else db.Box()
@@ -222,26 +247,56 @@ def main():
     swap_file = globals().get("swap_file", "")
     if swap_file:
         swaps = read_swaps(swap_file)
-        places = def_places(def_file, set(swaps))
+        places = def_places(def_file, lambda name: name in swaps)
         missing = sorted(set(swaps) - set(places))
         if missing:
             fail(f"picture: {len(missing)} swapped cells not placed in {def_file}, such as {missing[0]}")
         for flavour in SWAP_COLORS:
             swap_layers[flavour] = layout.layer(db.LayerInfo(f"SWAP_{flavour}"))
         for name, flavour in swaps.items():
-            master, x, y = places[name]
-            width, height = sizes[master]
-            centre = db.DPoint(x + width / 2, y + height / 2)
+            centre = cell_box(places[name], sizes).center()
             half = SWAP_MARK_UM / 2
             top.shapes(swap_layers[flavour]).insert(db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
         counts = {flavour: sum(1 for value in swaps.values() if value == flavour) for flavour in SWAP_COLORS}
         print(f"picture: {counts['L']} cells marked as swapped to LVT, {counts['SL']} to SLVT")
+
+    # spare clusters: a frame around the cells of each, numbered above it
+    # unless the numbers would come out under 8 pixels high (a small picture)
+    image_width = int(globals().get("picture_width", PICTURE_WIDTH))
+    label_height = TEXT_HEIGHT * 0.7
+    numbered = label_height * image_width / (die.width() + 2 * MARGIN) >= 8
+    spares = def_places(def_file, lambda name: name.startswith("spare_"))
+    clusters = {}
+    for name, place in spares.items():
+        match = re.match(r"spare_(\d+)_", name)
+        if not match:
+            fail(f"picture: spare cell {name} in {def_file} has no cluster number")
+        box = cell_box(place, sizes)
+        clusters[match.group(1)] = clusters.get(match.group(1), box) + box
+    spare_layer = layout.layer(db.LayerInfo("SPARE"))
+    spare_cell_layer = layout.layer(db.LayerInfo("SPARE_CELLS"))
+    label_layer = layout.layer(db.LayerInfo("SPARE_LABEL"))
+    label_back_layer = layout.layer(db.LayerInfo("SPARE_LABEL_BACK"))
+    for place in spares.values():
+        top.shapes(spare_cell_layer).insert(cell_box(place, sizes))
+    for number, box in sorted(clusters.items()):
+        frame = box.enlarged(SPARE_MARGIN_UM, SPARE_MARGIN_UM)
+        top.shapes(spare_layer).insert(frame)
+        if not numbered:
+            continue
+        anchor = db.DPoint(frame.center().x, frame.top + 0.4 + label_height / 2)
+        words = text_shape(number, dbu, label_height, 0, anchor)
+        top.shapes(label_back_layer).insert(words.bbox().enlarged(round(0.3 / dbu), round(0.3 / dbu)))
+        top.shapes(label_layer).insert(words)
+    print(f"picture: {len(clusters)} spare clusters of {len(spares)} cells, {decap_count} decap cells")
 
     # legend under the die, with a solid key for each routing layer
     text_layer = layout.layer(db.LayerInfo("TEXT"))
     keys = {name: layout.layer(db.LayerInfo(f"KEY_{name}")) for name in routing_layers}
     legend = [("standard cells", cell_layer), ("macros", macro_layer)] + list(keys.items())
     legend += [(SWAP_NAMES[flavour], index) for flavour, index in swap_layers.items()]
+    legend += [(f"spare clusters ({len(clusters)})" if clusters else "spare clusters: none", spare_layer)]
+    legend += [(f"decap ({decap_count} cells)" if decap_count else "decap: none", decap_layer)]
     x = die.left
     y = die.bottom - 4.0 - TEXT_HEIGHT / 2
     for name, index in legend:
@@ -255,7 +310,7 @@ def main():
         x += TEXT_HEIGHT * 1.5 + width + 3 * TEXT_HEIGHT
     legend_bottom = y - TEXT_HEIGHT
 
-    # styles, bottom to top: cells, routing, macros in a see-through stipple, die edge, links
+    # styles, bottom to top: cells, routing, decap, macros in a see-through stipple, die edge, links, marks
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
@@ -270,10 +325,13 @@ def main():
         if wires is None:
             fail(f"picture: no {name} routing in {def_file}")
         styles.append((wires, ROUTING_COLORS[name], ROUTING_COLORS[name], 1))
+    styles += [(decap_layer, DECAP_COLOR, DECAP_COLOR, 0)]
     styles += [(macro_layer, MACRO_COLOR, MACRO_FRAME, 2), (die_layer, DIE_COLOR, DIE_COLOR, 1)]
     styles += [(link_layers[side], LINK_COLORS[side], LINK_COLORS[side], 0) for side in link_layers]
     styles += [(keys[name], ROUTING_COLORS[name], ROUTING_COLORS[name], 0) for name in routing_layers]
     styles += [(index, SWAP_COLORS[flavour], SWAP_COLORS[flavour], 0) for flavour, index in swap_layers.items()]
+    styles += [(spare_cell_layer, SPARE_COLOR, SPARE_COLOR, 0), (spare_layer, SPARE_COLOR, SPARE_COLOR, 1)]
+    styles += [(label_back_layer, LABEL_BACK_COLOR, SPARE_COLOR, 0), (label_layer, SPARE_COLOR, SPARE_COLOR, 0)]
     styles += [(text_layer, TEXT_COLOR, TEXT_COLOR, 0)]
     for index, fill, frame, stipple in styles:
         info = layout.get_info(index)
@@ -282,6 +340,8 @@ def main():
         node.fill_color = fill
         node.frame_color = frame
         node.dither_pattern = stipple
+        if index == spare_layer:
+            node.width = 3
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
 
@@ -290,9 +350,9 @@ def main():
     area = die.enlarged(MARGIN, MARGIN * die.height() / die.width())
     if legend_bottom < area.bottom:
         area = db.DBox(area.left, legend_bottom - 2.0, area.right, area.top)
-    height = round(PICTURE_WIDTH * area.height() / area.width())
-    view.save_image_with_options(picture_file, PICTURE_WIDTH, height, 1, 3, 0, area, False)
-    print(f"picture: {macro_count} macros, {PICTURE_WIDTH} x {height} pixels, written to {picture_file}")
+    height = round(image_width * area.height() / area.width())
+    view.save_image_with_options(picture_file, image_width, height, 1, 3, 0, area, False)
+    print(f"picture: {macro_count} macros, {image_width} x {height} pixels, written to {picture_file}")
 
 
 main()
