@@ -182,6 +182,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the spare flip-flops, clocked by a tie cell, are no sinks
 set written 0
 foreach inst [get_cells -hierarchical *] {
   if {[dict exists $macros [get_full_name $inst]]} {
@@ -191,7 +192,8 @@ foreach inst [get_cells -hierarchical *] {
         incr written
       }
     }
-  } elseif {[is_flop $inst] && ![dict exists $port_flops [get_full_name $inst]]} {
+  } elseif {[is_flop $inst] && ![dict exists $port_flops [get_full_name $inst]]
+      && ![string match spare_* [get_full_name $inst]]} {
     puts $report [sink_line register - [clock_pin $inst]]
   }
 }
