@@ -7,9 +7,7 @@ set tree_options [list -max_skew $clock_max_skew -max_slew $clock_max_slew]
 # global-route stages from about 3,700 to 1,556 hold buffers
 set hold_options {-hold_missed_only}
 
-# post-route hold repair: repair_routed_timing extracts, repairs, routes the
-# touched nets and extracts again, and takes back a round that loses
-proc repair_routed_hold {margin extract_args} {
-  global hold_options
-  repair_routed_timing -hold_margin $margin -extract_args $extract_args -hold_args $hold_options
-}
+# post-route hold repair: repair_routed_timing is not used. With decap in the
+# rows (class CORE SPACER in the kit's LEF) each of its rounds stops with
+# DPL-0002 and is undone, so flow/route_hold.tcl repairs with OpenROAD's own
+# commands.
