@@ -47,5 +47,5 @@ write_clock_report $eco_dir/5_final_clock.rpt
 
 write_db $eco_dir/final.odb
 write_def $eco_dir/final.def
-write_verilog -remove_cells [list $tap_master {*}$filler_cells] $eco_dir/final.v
+write_verilog -remove_cells [list $tap_master {*}$filler_cells {*}$decap_cells] $eco_dir/final.v
 write_verilog -include_pwr_gnd $eco_dir/final_physical.v

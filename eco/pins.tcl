@@ -9,8 +9,13 @@ source flow/load_corners.tcl
 extract $eco_dir/0_base.spef
 write_reports $eco_dir/0_base
 
-# fill goes back in at the end, around whatever the repair moves
-remove_fillers
+# fill goes back in at the end, around whatever the repair moves; decap, which
+# the kit's abstracts also class as spacers, stays
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[lsearch -exact $filler_cells [[$inst getMaster] getName]] >= 0} {
+    odb::dbInst_destroy $inst
+  }
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -70,6 +70,131 @@ if {$most > $macro_clock_reach} {
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 
+# Leaf nets over clock_leaf_max_sinks or clock_leaf_max_span are split at the
+# median of their longer side, each half with a buffer of the leaf's cell at
+# its sinks' centre; a leaf that fits but whose buffer stands far off gets its
+# buffer moved there. The tree builder's leaves otherwise reach 64 sinks, or
+# stand 29 um from their sinks.
+proc centre {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set box [$item getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]
+}
+
+proc half_perimeter {items} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    set box [$item getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc place_at {inst point} {
+  lassign $point x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc fit_leaf {net} {
+  global clock_leaf_max_sinks clock_leaf_max_span block
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  set count [llength $sinks]
+  if {$count < 2 || [half_perimeter [concat $driver $sinks]] <= $clock_leaf_max_span && $count <= $clock_leaf_max_sinks} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  if {$count <= $clock_leaf_max_sinks && [half_perimeter $sinks] <= $clock_leaf_max_span * 0.8} {
+    place_at $buffer [centre $sinks]
+    return 1
+  }
+
+  # split along the longer side of the sinks' box
+  set keyed {}
+  foreach iterm $sinks {
+    set box [$iterm getBBox]
+    lappend keyed [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}] $iterm]
+  }
+  set by_x [lsort -real -index 0 $keyed]
+  set by_y [lsort -real -index 1 $keyed]
+  set width [expr {[lindex $by_x end 0] - [lindex $by_x 0 0]}]
+  set height [expr {[lindex $by_y end 1] - [lindex $by_y 0 1]}]
+  set sorted [expr {$width >= $height ? $by_x : $by_y}]
+  set half [expr {$count / 2}]
+  set kept [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 2}]
+  set moved [lmap entry [lrange $sorted $half end] {lindex $entry 2}]
+
+  set index 0
+  while {[$block findInst "[$buffer getName]_split$index"] ne "NULL"} {
+    incr index
+  }
+  set twin [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split$index"]
+  set twin_net [odb::dbNet_create $block "[$net getName]_split$index"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  place_at $buffer [centre $kept]
+  place_at $twin [centre $moved]
+  return [expr {1 + [fit_leaf $net] + [fit_leaf $twin_net]}]
+}
+
+set block [ord::get_db_block]
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$master isBlock] || [lsearch -exact $clock_buffers [$master getName]] >= 0} {
+      set leaf 0
+    }
+  }
+  if {$leaf && $driver ne "" && [lsearch -exact $clock_buffers [[[$driver getInst] getMaster] getName]] >= 0
+      && ![[$driver getInst] isDoNotTouch]} {
+    lappend leaf_nets $net
+  }
+}
+set changed 0
+foreach net $leaf_nets {
+  incr changed [fit_leaf $net]
+}
+puts "clock tree: [llength $leaf_nets] leaf nets, $changed leaf buffers added or moved"
+detailed_placement
+
+# the spare flip-flops, left free for the tree builder, are held from here on
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 source flow/scan_reorder.tcl
 
 # port budgets follow the tree from here on

@@ -1,10 +1,13 @@
 source flow/settings.tcl
-read_db $build_dir/8_scan_stitch.odb
+read_db $build_dir/8_spares.odb
 source flow/load_timing.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# the stitched chains must leave no scan pin untimed
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops]} {
+# The stitched chains must leave no scan pin untimed. Unclocked registers are
+# not asked about, since the spare flip-flops have their clock pins tied low; a
+# functional register without a clock leaves its data pin unconstrained, which
+# this check reports.
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -loops]} {
   error "placement: the constraints leave gaps"
 }
 

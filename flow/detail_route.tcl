@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/clock_report.tcl
-read_db $build_dir/11_global_route.odb
+read_db $build_dir/11_decap.odb
 source flow/load_corners.tcl
 
 # the router starts only near timing closure

@@ -40,7 +40,7 @@ puts "finish: [dict size $row_length] rows filled"
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells [list $tap_master {*}$filler_cells] $build_dir/final.v
+write_verilog -remove_cells [list $tap_master {*}$filler_cells {*}$decap_cells] $build_dir/final.v
 write_verilog -include_pwr_gnd $build_dir/final_physical.v
 
 # fill adds no signal wires, so the parasitics of the repaired routing stand

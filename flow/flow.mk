@@ -8,7 +8,7 @@ RDE_NETLIST ?= build/syn/rde.v
 RDE_SDC ?= sdc/rde_func.sdc
 # the settings file of a level with a floorplan of its own, read over flow/settings.tcl
 LEVEL_SETTINGS ?=
-export PNR_DIR RDE_NETLIST RDE_SDC LEVEL_SETTINGS
+export PNR_DIR RDE_NETLIST RDE_SDC LEVEL_SETTINGS PYTHON
 
 # the layout times scan_en as an input, so that shift paths get hold repair
 export RDE_SCAN_EN = free
@@ -59,7 +59,10 @@ $(PNR_DIR)/7_global_place.odb: $(PNR_DIR)/6_scan_swap.odb flow/global_place.tcl 
 $(PNR_DIR)/8_scan_stitch.odb: $(PNR_DIR)/7_global_place.odb flow/scan_stitch.tcl $(PNR_COMMON)
 	$(PNR_RUN) -log $(PNR_DIR)/8_scan_stitch.log flow/scan_stitch.tcl
 
-$(PNR_DIR)/9_placed.odb $(PNR_DIR)/placed.def &: $(PNR_DIR)/8_scan_stitch.odb flow/detail_place.tcl $(PNR_COMMON) $(PNR_TIMING)
+$(PNR_DIR)/8_spares.odb: $(PNR_DIR)/8_scan_stitch.odb flow/spares.tcl flow/spare_sites.py $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/8_spares.log flow/spares.tcl
+
+$(PNR_DIR)/9_placed.odb $(PNR_DIR)/placed.def &: $(PNR_DIR)/8_spares.odb flow/detail_place.tcl $(PNR_COMMON) $(PNR_TIMING)
 	$(PNR_RUN) -log $(PNR_DIR)/9_placed.log flow/detail_place.tcl
 
 $(PNR_DIR)/10_cts.odb: $(PNR_DIR)/9_placed.odb flow/cts.tcl flow/scan_reorder.tcl $(PNR_COMMON) $(PNR_CORNERS)
@@ -68,7 +71,10 @@ $(PNR_DIR)/10_cts.odb: $(PNR_DIR)/9_placed.odb flow/cts.tcl flow/scan_reorder.tc
 $(PNR_DIR)/11_global_route.odb: $(PNR_DIR)/10_cts.odb flow/global_route.tcl $(PNR_COMMON) $(PNR_CORNERS)
 	$(PNR_RUN) -log $(PNR_DIR)/11_global_route.log flow/global_route.tcl
 
-$(PNR_DIR)/12_route.odb: $(PNR_DIR)/11_global_route.odb flow/detail_route.tcl $(PNR_COMMON) $(PNR_CORNERS)
+$(PNR_DIR)/11_decap.odb: $(PNR_DIR)/11_global_route.odb flow/decap.tcl $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/11_decap.log flow/decap.tcl
+
+$(PNR_DIR)/12_route.odb: $(PNR_DIR)/11_decap.odb flow/detail_route.tcl $(PNR_COMMON) $(PNR_CORNERS)
 	$(PNR) -exit -no_init -threads $(ROUTE_THREADS) -log $(PNR_DIR)/12_route.log flow/detail_route.tcl
 
 $(PNR_DIR)/12_hold.odb $(PNR_DIR)/12_hold.spef &: $(PNR_DIR)/12_route.odb flow/route_hold.tcl $(PNR_COMMON) $(PNR_CORNERS)

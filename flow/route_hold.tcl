@@ -8,6 +8,13 @@ read_db $build_dir/$hold_input.odb
 source flow/load_corners.tcl
 unset_dont_use $hold_cells
 
+# The flow's two-corner session and its extraction read port hold up to 7 ps
+# better than sign-off at FF alone, so the input ports' minimum delay is lowered
+# here and their paths are repaired to that much more margin.
+if {$port_hold_margin > 0} {
+  set_input_delay {*}$::core_edge -min [expr {-$port_hold_margin}] [concat $::west_inputs [get_ports out_ready]]
+}
+
 define_process_corner -ext_model_index 0 X
 set extraction_rules $platform_dir/rcx_patterns.rules
 
@@ -36,11 +43,10 @@ proc standard_cells {} {
 extracted_timing ${hold_stage}_before
 set cells_before [standard_cells]
 
-# Hold at the fast corner is repaired on extracted wires, to a margin above the
-# hold margin of the earlier stages, because routing took 5 to 6 ps from the
-# slack that global routing had foretold, and the block's hold reads 4 to 6 ps
-# worse again when the chip is timed flat.
-set routed_hold_margin 15
+# Hold at the fast corner is repaired on extracted wires to routed_hold_margin,
+# above the hold margin of the earlier stages, because routing took 5 to 6 ps
+# from the slack that global routing had foretold, and the block's hold reads
+# 4 to 6 ps worse again when the chip is timed flat.
 set routed_extract_args [list -ext_model_file $extraction_rules]
 if {[info commands repair_routed_hold] eq ""} {
   # without a hook: buffer, legalize the new cells alone, and route the touched nets again

@@ -35,7 +35,7 @@ proc remove_idle_buffers {} {
   while {$found} {
     set found 0
     foreach inst [$::block getInsts] {
-      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set net [[$inst findITerm Y] getNet]

@@ -81,6 +81,25 @@ set place_density 0.62
 # repairs leave SLVT alone, so the share that synthesis chose stays under its limit
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx* SDFL*}
 
+# spare cells: clusters cover the rows, so that a metal-only change finds one
+# within spare_reach of any register; the cover radius leaves room for the
+# legalizer and the cluster's own size
+set spare_reach 25.0
+set spare_cover_radius 22.0
+set spare_sample_step 3.0
+set spare_cluster_rows 6
+set spare_cells {
+  INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R
+  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x2_ASAP7_75t_R
+  NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
+  AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R AO22x1_ASAP7_75t_R
+  XOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R
+  BUFx8_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 10
+
 # clock tree
 set clock_rc_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -88,6 +107,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 # skew and slew bounds for a tree builder that takes them, through the tool's hook below
 set clock_max_skew 40
 set clock_max_slew 50
+# leaf nets: sinks, and half-perimeter in um of the box of the driver and its sinks
+set clock_leaf_max_sinks 48
+set clock_leaf_max_span 30.0
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_clock_reach 20.0
 # inputs held by case analysis or bounded by a delay limit, so no port budget counts from a register there
@@ -98,6 +120,21 @@ set setup_margin 10
 set hold_margin 10
 # the speed grade swaps flavours to this setup margin, in ps
 set vt_swap_margin 15
+
+# post-route hold: the input ports' minimum delay is lowered by this much in
+# the hold stage alone, so that port paths keep a margin over the two extractions
+set routed_hold_margin 15
+set port_hold_margin 8
+
+# decap after global routing: DECAPxN counts as N times an INVx1 input, kept
+# out of the port columns (port_column_width and this much) and the spare clusters
+set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+set decap_target_ff 40000
+set decap_keepout 2.0
+set decap_clock_reach 3.0
+set decap_bin 10.0
+# share of each gap that decap may take, the rest kept for hold repair
+set decap_gap_share 0.5
 
 # routing: detailed routing starts only with every slack above minus this, in ps
 set route_slack_floor 25
