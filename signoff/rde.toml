@@ -57,4 +57,4 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 
 [[mutants.keep]]
 module = "rde_action_merge"
-reason = "tool: the mutant check writes the action-byte store back from Yosys as an 8-bit vector read at a negative base (A[$signed(B) +: 512]), which Verilator 5.046 places at bit 0 instead of at the byte offset, so with no mutant on every run fails on the action bytes; seen again with signoff 1.6d, where all twelve runs fail without this entry"
+reason = "tool: the mutant check writes the action-byte store back from Yosys as an 8-bit vector read at a negative base (A[$signed(B) +: 512]), which Verilator 5.046 places at bit 0 instead of at the byte offset, so with no mutant on every run fails on the action bytes; seen again with signoff 1.6d (its mutant flow on Yosys 0.69 and Verilator 5.046), where without this entry all twelve runs fail with no mutant on (10 to 20,101 errors, workload 2,387) and Verilator warns SELRANGE at the four action-byte selects"
