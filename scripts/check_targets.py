@@ -378,6 +378,12 @@ def reach_item(layout, clusters, misnamed):
             f"({registers:,} registers, {len(centres)} clusters)")
 
 
+def connections(design, net):
+    """Pins of a net; the DEF reader also returns the points of its routing, which name no cell."""
+    return [terminal for terminal in design["nets"][net]
+            if terminal[0] in design["components"] or terminal[0] == "PIN"]
+
+
 def tie_nets(layout, clusters):
     """Net of every spare pin, and the net and loads of every tie cell."""
     design, lefs = layout["design"], layout["lefs"]
@@ -392,7 +398,7 @@ def tie_nets(layout, clusters):
         for name, component in cluster["ties"].items():
             outputs = [pin for pin, view in lefs[component["master"]]["pins"].items() if view["direction"] == "OUTPUT"]
             nets = [net_of[(name, pin)] for pin in outputs if (name, pin) in net_of]
-            ties[name] = (nets, [terminal for net in nets for terminal in design["nets"][net] if terminal[0] != name])
+            ties[name] = (nets, [terminal for net in nets for terminal in connections(design, net) if terminal[0] != name])
     return net_of, ties
 
 
@@ -418,7 +424,7 @@ def isolation_item(layout, clusters, misnamed):
                     inputs += 1
                     if net is None or tie_of_net.get(net) != index:
                         wrong_inputs.append(f"{name}/{pin} on {net or 'no net'}")
-                elif view["direction"] == "OUTPUT" and net is not None and len(design["nets"][net]) > 1:
+                elif view["direction"] == "OUTPUT" and net is not None and len(connections(design, net)) > 1:
                     connected_outputs.append(f"{name}/{pin} on {net}")
     outside = []
     for index, cluster in sorted(clusters.items()):
