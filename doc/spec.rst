@@ -735,7 +735,7 @@ Cell                   Count  Use
 =====================  =====  ==========================================================================
 
 Names end in ``_ASAP7_75t_R``.
-The logic cells of cluster ``NN`` (two digits from 00) are ``spare_NN_k``, with ``k`` the index in ``spare_cells``, and its tie cells and their nets are ``spare_NN_tiek``.
+The logic cells of cluster ``NN`` (two digits from 00) are ``spare_NN_k``, with ``k`` the index in ``spare_cells``, its tie cells are ``spare_NN_tiek`` and their nets ``spare_NN_lowk``.
 
 Every spare input, the flip-flop's ``CLK``, ``D``, ``SI`` and ``SE`` included, is tied to a ``TIELOx1_ASAP7_75t_R`` of its own cluster, and no tie cell drives more than ``spare_tie_fanout`` (10) inputs.
 The 17 cells have 36 inputs (4 each on the flip-flop and ``AO22x1``, 3 each on ``AO21x1`` and ``OA21x2``, 2 each on the nine two-input gates, and 1 each on the inverters and the buffer), so a cluster has 4 tie cells, with 10, 10, 10 and 6 loads.

@@ -58,7 +58,8 @@ foreach centre $centres {
   set ties [expr {int(ceil([llength $inputs] / double($spare_tie_fanout)))}]
   for {set tie 0} {$tie < $ties} {incr tie} {
     set inst [odb::dbInst_create $block $tie_master ${prefix}_tie$tie]
-    set net [odb::dbNet_create $block ${prefix}_tie$tie]
+    # a net apart from its cell's name, since a Verilog reader takes both as one
+    set net [odb::dbNet_create $block ${prefix}_low$tie]
     [$inst findITerm $tie_output] connect $net
     foreach iterm [lrange $inputs [expr {$tie * $spare_tie_fanout}] [expr {($tie + 1) * $spare_tie_fanout - 1}]] {
       $iterm connect $net
