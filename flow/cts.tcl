@@ -68,13 +68,10 @@ if {$most > $macro_clock_reach} {
   error "clock tree: a leaf buffer stands $most um from its SRAM clock pin"
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
-
-# Leaf nets over clock_leaf_max_sinks or clock_leaf_max_span are split at the
-# median of their longer side, each half with a buffer of the leaf's cell at
-# its sinks' centre; a leaf that fits but whose buffer stands far off gets its
-# buffer moved there. The tree builder's leaves otherwise reach 64 sinks, or
-# stand 29 um from their sinks.
+# A leaf net over clock_leaf_max_sinks or clock_leaf_max_span first gets its
+# driver at its sinks' centre, and if still over is split at the median of its
+# longer side. The tree builder's leaves can end a little over the bounds once
+# legalized.
 proc centre {items} {
   set x 0.0
   set y 0.0
@@ -106,28 +103,7 @@ proc place_at {inst point} {
   $inst setPlacementStatus PLACED
 }
 
-proc fit_leaf {net} {
-  global clock_leaf_max_sinks clock_leaf_max_span block
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  set count [llength $sinks]
-  if {$count < 2 || [half_perimeter [concat $driver $sinks]] <= $clock_leaf_max_span && $count <= $clock_leaf_max_sinks} {
-    return 0
-  }
-  set buffer [$driver getInst]
-  if {$count <= $clock_leaf_max_sinks && [half_perimeter $sinks] <= $clock_leaf_max_span * 0.8} {
-    place_at $buffer [centre $sinks]
-    return 1
-  }
-
-  # split along the longer side of the sinks' box
+proc split_sinks {sinks} {
   set keyed {}
   foreach iterm $sinks {
     set box [$iterm getBBox]
@@ -138,49 +114,111 @@ proc fit_leaf {net} {
   set width [expr {[lindex $by_x end 0] - [lindex $by_x 0 0]}]
   set height [expr {[lindex $by_y end 1] - [lindex $by_y 0 1]}]
   set sorted [expr {$width >= $height ? $by_x : $by_y}]
-  set half [expr {$count / 2}]
-  set kept [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 2}]
-  set moved [lmap entry [lrange $sorted $half end] {lindex $entry 2}]
+  set half [expr {[llength $sinks] / 2}]
+  list [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 2}] \
+    [lmap entry [lrange $sorted $half end] {lindex $entry 2}]
+}
 
+proc new_leaf {master input name sinks} {
+  global block
   set index 0
-  while {[$block findInst "[$buffer getName]_split$index"] ne "NULL"} {
+  while {[$block findInst "${name}_split$index"] ne "NULL"} {
     incr index
   }
-  set twin [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split$index"]
-  set twin_net [odb::dbNet_create $block "[$net getName]_split$index"]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [[$buffer findITerm A] getNet]
-  [$twin findITerm Y] connect $twin_net
-  foreach iterm $moved {
+  set inst [odb::dbInst_create $block $master "${name}_split$index"]
+  set net [odb::dbNet_create $block "${name}_split${index}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  foreach iterm $sinks {
     $iterm disconnect
-    $iterm connect $twin_net
+    $iterm connect $net
   }
-  place_at $buffer [centre $kept]
-  place_at $twin [centre $moved]
-  return [expr {1 + [fit_leaf $net] + [fit_leaf $twin_net]}]
+  place_at $inst [centre $sinks]
+  return $net
 }
 
-set block [ord::get_db_block]
-set leaf_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
+proc over_bounds {driver sinks} {
+  global clock_leaf_max_sinks clock_leaf_max_span
+  expr {[llength $sinks] > $clock_leaf_max_sinks || [half_perimeter [concat $driver $sinks]] > $clock_leaf_max_span}
+}
+
+proc fit_leaf {net} {
+  global clock_leaf_max_sinks clock_leaf_max_span clock_buffers
   set driver ""
-  set leaf 1
+  set sinks {}
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[$master isBlock] || [lsearch -exact $clock_buffers [$master getName]] >= 0} {
-      set leaf 0
+    } else {
+      lappend sinks $iterm
     }
   }
-  if {$leaf && $driver ne "" && [lsearch -exact $clock_buffers [[[$driver getInst] getMaster] getName]] >= 0
-      && ![[$driver getInst] isDoNotTouch]} {
-    lappend leaf_nets $net
+  if {[llength $sinks] < 2 || ![over_bounds $driver $sinks]} {
+    return 0
+  }
+  set cell [$driver getInst]
+  set gate [string match ICG* [[$cell getMaster] getName]]
+  place_at $cell [centre $sinks]
+  if {![over_bounds $driver $sinks]} {
+    return 1
+  }
+
+  # A clock gate is never copied: it drives two buffers, one for each half of
+  # its sinks. A buffer is copied, and each copy drives one half.
+  lassign [split_sinks $sinks] kept moved
+  if {$gate} {
+    set master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+    set first [new_leaf $master $net [$cell getName] $kept]
+    set second [new_leaf $master $net [$cell getName] $moved]
+    return [expr {3 + [fit_leaf $first] + [fit_leaf $second]}]
+  }
+  set twin [new_leaf [$cell getMaster] [[$cell findITerm A] getNet] [$cell getName] $moved]
+  place_at $cell [centre $kept]
+  return [expr {2 + [fit_leaf $net] + [fit_leaf $twin]}]
+}
+
+proc leaf_nets {} {
+  global clock_buffers
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver ""
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getName] ne "CLK" || [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+      }
+    }
+    if {!$leaf || $driver eq "" || [[$driver getInst] isDoNotTouch]} {
+      continue
+    }
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {[lsearch -exact $clock_buffers $driver_master] >= 0 || [string match ICG* $driver_master]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The tree builder leaves a clock gate's net of few sinks as it is, however
+# wide. Such nets are fitted before the tree is built, so that it balances the
+# buffers that a wide one gets.
+set changed 0
+foreach net [leaf_nets] {
+  if {[string match ICG* [[[[$net getFirstOutput] getInst] getMaster] getName]]
+      && [llength [$net getITerms]] <= $clock_leaf_max_sinks + 1} {
+    incr changed [fit_leaf $net]
   }
 }
+puts "clock tree: $changed cells added or moved behind clock gates"
+detailed_placement
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
+
+set block [ord::get_db_block]
+set leaf_nets [leaf_nets]
 set changed 0
 foreach net $leaf_nets {
   incr changed [fit_leaf $net]
