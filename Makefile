@@ -105,16 +105,16 @@ SIGNOFF_DIR = build/signoff/rde
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 12
 
-# the ECO revision's own targets for the project's checks
+# the ECO revision's own targets for the project's checks, and the base's spares and decap
 ECO_EAST_SPAN = $(shell sed -n 's/^set east_eco_span {\(.*\)}$$/\1/p' eco/settings.tcl)
 ECO_CHECKS = CHECKS_DIR=build/checks_eco CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DEF=$(ECO_DIR)/final.def \
-  CLOCK_DEF=$(ECO_DIR)/final.def CLOCK_SPEF=$(ECO_DIR)/final.spef TARGET_OPTIONS="--east-span $(ECO_EAST_SPAN)"
+  CLOCK_DEF=$(ECO_DIR)/final.def CLOCK_SPEF=$(ECO_DIR)/final.spef TARGET_OPTIONS="--east-span $(ECO_EAST_SPAN) --same-spares $(FINAL_DEF)"
 
-# the speed grade's own targets: the base's pins and die, its clock and its latency run at 1.0 ns
+# the speed grade's own targets: the base's pins, die, spares and decap, its clock and its latency run at 1.0 ns
 GRADE_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])')
 GRADE_CHECKS = CHECKS_DIR=build/checks_grade CHECK_NETLIST=$(GRADE_DIR)/final.v CHECK_DEF=$(GRADE_DIR)/final.def \
   CLOCK_DEF=$(GRADE_DIR)/final.def CLOCK_SPEF=$(GRADE_DIR)/final.spef CLOCK_SDC=$(GRADE_SDC) \
-  CORE_PERIOD_NS=$(GRADE_PERIOD_NS) TARGET_OPTIONS="--same-pins $(FINAL_DEF)"
+  CORE_PERIOD_NS=$(GRADE_PERIOD_NS) TARGET_OPTIONS="--same-pins $(FINAL_DEF) --same-spares $(FINAL_DEF)"
 
 # Sign-offs run one at a time: two side by side on a 47 GB machine were killed
 # for memory twice, each run holding about 10 GB and its largest step 13.6 GB.

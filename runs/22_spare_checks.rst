@@ -23,6 +23,9 @@ decap keep-outs    no decap overlapping the west or east core strip of ``port_co
                    spare cluster's box grown by 2 um
 clock leaf sinks   at most ``clock_leaf_max_sinks`` loads on every net that reaches a register clock pin
 clock leaf span    at most ``clock_leaf_max_span`` half-perimeter of the cell centres of its driver and loads
+spares and decap   ECO revision and speed grade only: every spare, spare tie and decap cell of the base's
+as the base's      ``final.def`` with the same name, cell, location and orientation, none missing or added,
+                   and every net on a spare pin with the same connections
 =================  ==========================================================================================
 
 A cluster centre is the centre of the box of its spare and tie cells.
@@ -96,6 +99,40 @@ scan chains       a spare flip-flop renamed ``u_extra_flop``                ERRO
 scan chains       ``spare_00_15`` put into a chain between two flops        ERROR  1 spare flops are on a chain, first spare_00_15
 ECO cells         ``--limit 0.01``                                          FAIL eco cells: 569 functional cells changed ... (limit 1%, 553 cells)
 ================  ========================================================  ======================================================================
+
+Spares and decap of the ECO revision and the speed grade
+--------------------------------------------------------
+
+The ECO revision and the speed grade are built on the base's routed database, so ``make checks-eco`` and ``make checks-grade`` pass ``--same-spares`` with the base's ``final.def``.
+The grade's flavour swap and hold repair must leave the spares and decap where they are, and the ECO revision must keep them for a later metal-only change.
+Its east buffers stand in the east strip, which holds no decap.
+The item was run with ``scripts/check_targets.py`` on copies of the DEFs, taken while the levels were rebuilt, and each level was compared with the base that it was built from:
+
+==========================  ===============================  ======================================================
+Level (``final.def``)       Base (``final.def``)             Printed
+==========================  ===============================  ======================================================
+ECO revision, ``3e19a1e2``  earlier base, ``714c4794``        PASS, 1,155 spare and tie cells and 17,506 decap cells,
+                                                              0 differ, 0 missing, 0 added, 220 spare nets,
+                                                              0 connected otherwise
+ECO revision, ``7d076d63``  base, ``1312cd6d``                PASS, 1,155 spare and tie cells and 17,847 decap cells,
+                                                              0 differ, 0 missing, 0 added, 220 spare nets,
+                                                              0 connected otherwise
+speed grade, ``10155152``   base, ``1312cd6d``                PASS, as the line above
+ECO revision, ``3e19a1e2``  base, ``1312cd6d``                FAIL, 17,557 differ, 341 missing, 440 connected
+                                                              otherwise (the tie nets were renamed between the bases)
+``3e19a1e2`` with           earlier base, ``714c4794``        FAIL, 2 differ ['decap_0 location (20.304, 99.900) to
+``decap_0`` moved 1.08 um                                     (21.384, 99.900)', 'spare_00_3 master
+and ``spare_00_3`` made                                       NAND2x1_ASAP7_75t_R to NAND2x2_ASAP7_75t_R']
+``NAND2x2``
+``3e19a1e2`` with           earlier base, ``714c4794``        FAIL, 1 missing ['decap_1'], 1 added ['decap_extra_1'],
+``decap_1`` renamed and                                       1 connected otherwise ['spare_00_tie0']
+``spare_00_3/B`` off its
+tie net
+==========================  ===============================  ======================================================
+
+The base compared against is the one that the level's database came from, because the decap of two bases differ in number and place.
+A level that is older than ``build/pnr`` therefore fails the item until it is built again.
+The other items of these runs were not judged, since the clock reports and the latency log were left out.
 
 The ECO count was taken on the copy with spares and decap as its base and the released ECO revision, which has neither:
 

@@ -236,6 +236,66 @@ def same_pins_item(report, arguments):
                 f"die {'the same' if same_die else 'different'}")
 
 
+def spares_and_decap(design):
+    """Spare logic, spare tie and decap cells, and the nets on spare pins with their connections."""
+    cells = {name: component for name, component in design["components"].items()
+             if class_of(component["master"], name) in ("spare", "spare tie", "decap")}
+    spare_names = {name for name, component in cells.items() if not DECAP.match(component["master"])}
+    nets = {}
+    for net, terminals in design["nets"].items():
+        if any(terminal[0] in spare_names for terminal in terminals):
+            nets[net] = frozenset(connections(design, net))
+    return cells, nets
+
+
+def same_spares_item(report, arguments, layout, layout_error):
+    name = "spares and decap as the base's"
+    target = (f"every spare, spare tie and decap cell of {arguments.same_spares} with its name, cell, place and "
+              "orientation, and every net on a spare pin with the same connections")
+    if layout is None:
+        report.skip(name, target, f"cannot read the layout: {layout_error}")
+        return
+    try:
+        base = floorplan.read_def(arguments.same_spares)
+    except (floorplan.Unreadable, KeyError, ValueError, IndexError) as error:
+        report.skip(name, target, f"cannot read the base: {error}")
+        return
+    base_cells, base_nets = spares_and_decap(base)
+    cells, nets = spares_and_decap(layout["design"])
+    components = layout["design"]["components"]
+    scale = base["dbu"]
+
+    def shown(value):
+        if isinstance(value, tuple):
+            return f"({value[0] / scale:.3f}, {value[1] / scale:.3f})"
+        return value
+
+    decaps = sum(1 for component in base_cells.values() if DECAP.match(component["master"]))
+    if decaps == 0 or decaps == len(base_cells) or not base_nets:
+        report.item(False, name, target, f"the base has {len(base_cells) - decaps:,} spare and tie cells, "
+                                         f"{decaps:,} decap cells and {len(base_nets)} spare nets")
+        return
+
+    differing = []
+    missing = []
+    for cell, component in sorted(base_cells.items()):
+        other = components.get(cell)
+        if other is None:
+            missing.append(cell)
+            continue
+        changes = [f"{key} {shown(component[key])} to {shown(other[key])}"
+                   for key in ("master", "location", "orientation") if other[key] != component[key]]
+        if changes:
+            differing.append(f"{cell} {', '.join(changes)}")
+    extra = sorted(set(cells) - set(base_cells))
+    rewired = sorted(net for net in set(base_nets) | set(nets) if base_nets.get(net) != nets.get(net))
+    report.item(not differing and not missing and not extra and not rewired, name, target,
+                f"{len(base_cells) - decaps:,} spare and tie cells and {decaps:,} decap cells in the base, "
+                f"{len(differing):,} differ {differing[:3]}, {len(missing):,} missing {missing[:3]}, "
+                f"{len(extra):,} added {extra[:3]}, {len(base_nets)} spare nets, {len(rewired)} connected "
+                f"otherwise {rewired[:3]}")
+
+
 def same_pin_order_item(report, arguments):
     name = "pin order of the base"
     target = "the pin names, layers and order along each edge of the base, positions free"
@@ -757,6 +817,8 @@ def main():
                         help="share of the east edge that the east link spans; the ECO revision moves it")
     parser.add_argument("--same-pins", metavar="DEF",
                         help="layout whose pins and die this one must keep, for a level built on it")
+    parser.add_argument("--same-spares", metavar="DEF",
+                        help="layout whose spare, tie and decap cells and spare nets this one must keep")
     parser.add_argument("--same-pin-order", metavar="DEF",
                         help="layout whose pin names, layers and order along each edge this one must keep")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
@@ -768,6 +830,8 @@ def main():
     floorplan_items(report, arguments, layout, layout_error)
     if arguments.same_pins:
         same_pins_item(report, arguments)
+    if arguments.same_spares:
+        same_spares_item(report, arguments, layout, layout_error)
     if arguments.same_pin_order or floorplan.LEVELS[arguments.level].own_floorplan:
         same_pin_order_item(report, arguments)
     cell_items(report, arguments.netlist, layout)
