@@ -752,7 +752,8 @@ Decap
 
 The stage ``flow/decap.tcl`` places the kit's decap cells ``DECAPx10``, ``DECAPx6``, ``DECAPx4``, ``DECAPx2`` and ``DECAPx1`` (RVT) on the globally routed layout (``11_decap.odb``).
 It runs after the tree, whose buffers and gates come first in its order, and before detailed routing, because a cell added after routing can break the spacing to wires already drawn.
-Each free gap of a row gets the largest cells that fit, and the decap is placed FIRM, so that the legalizer of later stages places new cells round it.
+Each free gap of a row gets the largest cells that fit in up to half its length (``decap_gap_share``), so that the post-route hold repair still finds room beside the registers, and the decap is placed FIRM, so that the legalizer of later stages places new cells round it.
+The kit's LEF classes the decap cells as spacers, like the filler, so the post-route hold stage repairs with OpenROAD's own commands, which legalize the new buffers around them.
 The gaps are taken in this order:
 
 1. gaps within 3 um of a clock buffer or clock gate (``decap_clock_reach``), whose currents are the largest and flow at every edge;
@@ -789,7 +790,7 @@ No Liberty of the kit describes the decap cells.
 A small-signal simulation of the kit's extracted ``DECAPx10`` and ``DECAPx1`` netlists with its TT transistor models gives 5.36 and 0.56 fF at 0.7 V, so the estimate may be about 14% high, and the 40 pF by this count about 35 pF by the netlists.
 40 pF is 64,500 units of ``DECAPx1``.
 Filled into the gaps of the release 1.2 layouts outside the edge strips, largest cells first, it takes about 13,000 cells (3,400 of them ``DECAPx10``) and 2,300 um2 in the base, and 14,000 cells and 2,300 um2 in the compact, about a quarter of the functional cell area.
-These figures are estimates, and the decap count, its capacitance by the same count and the cells in each priority are reported by the targets check and recorded in ``runs/21_spares_decap.rst``.
+These figures are estimates. The decap count and its capacitance by the same count are reported by the targets check, the cells in each priority by the decap stage's log, and both are recorded in ``runs/21_spares_decap.rst``.
 
 A decap cell has no transistor off with a voltage across it, so it leaks only through its gates.
 The same simulation gives 19 pW for ``DECAPx10`` and 1.6 pW for ``DECAPx1``, about 0.12 uW for 40 pF.
@@ -836,10 +837,11 @@ Port registers are clocked within 58.8 ps of the mean arrival in sign-off, the l
 The port registers stand in the 10 um columns at the west and east edges, up to about six a micron of column (545 west registers over 89 um in the base).
 48 of them take about 8 um of column, so for a port leaf the sink bound decides, and the leaf spans about 18 um.
 
-The flow holds every tree to the bounds right after the tree is built (``flow/cts.tcl``).
-A leaf within the sink bound whose sinks alone span at most 24 um (0.8 of the span bound) keeps its buffer, moved to its sinks' centre.
-Any other leaf over a bound is split at the median of the longer side of its sinks' box into two leaves, each with a buffer of the leaf's cell at its sinks' centre and both fed from the net that fed the original buffer, so the depth of the tree does not change.
-The halves are split again until each fits, and detailed placement then legalizes the moved buffers.
+The tree builder forms its leaves within the bounds: it fills a sink cluster up to 48 sinks and up to a span of 15 um on either side, half the half-perimeter bound.
+It leaves a clock gate's net of 48 sinks or fewer as it is, however wide, and two such nets in the register port's stages (32 registers each, 32 um) broke the span bound in the first base of this release.
+Before the tree is built the flow therefore moves every such gate to its sinks' centre and, where the net still breaks a bound, gives it a buffer for each half of its sinks, so that the tree builder balances those buffers with the rest (``flow/cts.tcl``).
+After the tree is built, a leaf still over a bound gets its driver at its sinks' centre and, if that is not enough, is split at the median of the longer side of its sinks' box into two leaves, each with a buffer of the leaf's cell fed from the net that fed the original, so the depth of the tree does not change.
+Splitting every leaf of the tree builder's default clusters in this way after the tree was built, without the clustering bounds, raised the base's register skew at SS from 26.5 ps to 44.3 ps, because the moved and added buffers were never balanced; with the bounds given to the tree builder the skew after the tree is 24.4 ps.
 
 In release 1.2 the tree builder's largest leaves held 63 sinks (base) and 64 sinks (compact), and 43 of the base's 490 leaves and 33 of the compact's 595 had more than 48.
 About half the leaves of both levels spanned more than 30 um, and a quarter more than 37 um, so the trees of release 1.3 have more leaves.
