@@ -28,8 +28,46 @@ foreach mterm [$tie_master getMTerms] {
     set tie_output [$mterm getName]
   }
 }
-set row_height [expr {double([$tie_master getHeight]) / $dbu}]
-set core [$block getCoreArea]
+
+# row segments by distance of their middle from a point, up to 40 rows away,
+# and the fixed cells (taps) and placed spares that a new cell may not overlap
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] [$box dy]]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst isFixed]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc rows_near {x y} {
+  global rows
+  set near {}
+  foreach row $rows {
+    lassign $row row_y x0 x1 orient site height
+    set distance [expr {abs($row_y + $height / 2 - $y)}]
+    if {$x >= $x0 && $x < $x1 && $distance < 40 * $height} {
+      lappend near [list $distance $row]
+    }
+  }
+  lmap entry [lsort -integer -index 0 $near] {lindex $entry 1}
+}
+
+proc blocked {y x0 x1} {
+  global taken
+  if {[dict exists $taken $y]} {
+    foreach interval [dict get $taken $y] {
+      if {$x0 < [lindex $interval 1] && $x1 > [lindex $interval 0]} {
+        return [lindex $interval 1]
+      }
+    }
+  }
+  return ""
+}
 
 # each cluster: the spare cells in a few rows around its centre, inputs on tie cells of its own
 set cluster 0
@@ -68,25 +106,48 @@ foreach centre $centres {
     lappend cells $inst
   }
 
-  # rows of about equal length, centred on the site, for the legalizer to settle
+  # Legal places in rows of about equal length around the centre, FIRM, so that
+  # the legalizer moves the placed logic round the cluster and not the cluster
+  # through a crowded region.
   set width 0
+  set widest 0
   foreach inst $cells {
-    set width [expr {$width + [[$inst getMaster] getWidth] / double($dbu)}]
+    incr width [[$inst getMaster] getWidth]
+    set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
   }
   set row_length [expr {$width / $spare_cluster_rows}]
-  set y [expr {$centre_y - $spare_cluster_rows * $row_height / 2.0}]
-  set x [expr {$centre_x - $row_length / 2.0}]
-  foreach inst $cells {
-    set cell_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-    if {$x + $cell_width > $centre_x + $row_length / 2.0 + 0.5} {
-      set x [expr {$centre_x - $row_length / 2.0}]
-      set y [expr {$y + $row_height}]
+  set centre_x [expr {round($centre_x * $dbu)}]
+  set centre_y [expr {round($centre_y * $dbu)}]
+  set pending $cells
+  foreach row [rows_near $centre_x $centre_y] {
+    lassign $row y x0 x1 orient site
+    set start [expr {max(min($centre_x - $row_length / 2, $x1 - $row_length - $widest), $x0)}]
+    set x [expr {$x0 + ($start - $x0) / $site * $site}]
+    set end [expr {min($x1, $x + $row_length + $widest)}]
+    while {[llength $pending]} {
+      set inst [lindex $pending 0]
+      set cell_width [[$inst getMaster] getWidth]
+      if {$x + $cell_width > $end} {
+        break
+      }
+      set blocker [blocked $y $x [expr {$x + $cell_width}]]
+      if {$blocker ne ""} {
+        set x [expr {$x0 + ($blocker - $x0 + $site - 1) / $site * $site}]
+        continue
+      }
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      dict lappend taken $y [list $x [expr {$x + $cell_width}]]
+      set x [expr {$x + $cell_width}]
+      set pending [lrange $pending 1 end]
     }
-    set place_x [expr {min(max($x, [$core xMin] / double($dbu)), [$core xMax] / double($dbu) - $cell_width)}]
-    set place_y [expr {min(max($y, [$core yMin] / double($dbu)), [$core yMax] / double($dbu) - $row_height)}]
-    $inst setLocation [expr {round($place_x * $dbu)}] [expr {round($place_y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    set x [expr {$x + $cell_width}]
+    if {![llength $pending]} {
+      break
+    }
+  }
+  if {[llength $pending]} {
+    error "spares: no room for cluster $prefix at [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]"
   }
 
   # the spare flip-flop stays free until the clock tree is built
