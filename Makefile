@@ -124,14 +124,13 @@ SIGNOFF_JOBS ?= 1
 .PHONY: checks-base checks-eco checks-grade
 all: final picture views eco picture-eco views-eco grade picture-grade views-grade compact picture-compact views-compact
 
-# Every level is built first. The sign-offs then run side by side with the
-# project's checks and the views, which only read the built levels, and the
-# views are held at the end to the timing that sign-off has just written.
+# Every level is built first, the three that follow the base side by side.
+# The sign-offs then run side by side with the project's checks and the views,
+# which only read the built levels, and the views are held at the end to the
+# timing that sign-off has just written.
 signoff: final
 	status=0; \
-	$(MAKE) eco || status=1; \
-	$(MAKE) grade || status=1; \
-	$(MAKE) compact || status=1; \
+	$(MAKE) -j 3 eco grade compact || status=1; \
 	$(MAKE) level-checks > build/level_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) -j $(SIGNOFF_JOBS) signoffs || status=1; \
 	wait $$checks || status=1; \
