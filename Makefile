@@ -178,3 +178,10 @@ checks-eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef
 
 checks-grade: grade
 	$(MAKE) checks $(GRADE_CHECKS)
+
+# the spare clusters of every level, for the integration notes
+.PHONY: spare-table
+spare-table: $(ECO_DIR)/final.def $(FINAL_DEF) $(GRADE_DIR)/final.def $(COMPACT_DIR)/final.def
+	$(PYTHON) scripts/spare_table.py --level "ECO revision" $(ECO_DIR)/final.def --level base $(FINAL_DEF) \
+	  --level "speed grade" $(GRADE_DIR)/final.def --level "compact derivative" $(COMPACT_DIR)/final.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef --out doc/spare_clusters.rst

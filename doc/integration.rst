@@ -175,6 +175,29 @@ The speed grade is held to the same 3% with the SRAM powers scaled to 1 GHz (47.
 Its leakage is 2.59 mW at TT, nearly all of it the macros' typical figure, and its 292 cells of faster flavours add 0.57 uW to the standard cells' 11.9 uW.
 The compact derivative is held to the same 3% with the base's SRAM powers, and on the workload at 850 MHz sign-off gives it 108.1 mW, with a static drop of 1.19% on the worst rail, less than the base's because its cells lie nearer the supply pins (``runs/20_release_1_2.rst``).
 
+Spare cells and decap
+---------------------
+
+From release 1.3 every level carries spare cells and decap, and every layer of every level changed, so release 1.3 is a set of full-mask revisions.
+The chip takes release 1.3's ECO revision as the layout that it tapes out, and any later metal-only change starts from that revision's final DEF, whose SHA-256 the README gives.
+Releases 1.0 to 1.2 have no spares, so no metal-only change can be made against them.
+
+Each level has clusters of 17 spare cells on a cover of its rows, so that every register lies within 25 um of a cluster's centre.
+A cluster holds three ``INVx2``, two ``NAND2x1``, one ``NAND2x2``, two ``NOR2x1``, one each of ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``AO22x1``, ``XOR2x1``, ``XNOR2x1`` and ``BUFx8``, and one scan flip-flop ``SDFHx1``, all RVT, named ``spare_NN_K`` with ``K`` in that order from 0.
+Every input of a spare, the flip-flop's ``CLK``, ``D``, ``SI`` and ``SE`` included, is tied to one of the cluster's four ``TIELOx1`` cells (``spare_NN_tie0`` to ``spare_NN_tie3``, nets ``spare_NN_low0`` to ``spare_NN_low3``), and the outputs are open.
+The spares are placed FIRM and are dont_touch in the databases.
+
+A metal-only change may cut any spare input from its tie net and connect it to any net, connect a spare output to any input whose old driver it cuts off, and connect the spare flip-flop's ``CLK`` to a leaf net of the register tree near it.
+The spare flip-flop is on no scan chain, and a change that gives it a function leaves it unscanned.
+A change may use the tie cells for any constant low, but no tie cell may then drive more than 10 inputs.
+It must not move, resize or remove any cell, including the decap and the filler, since those are base layers.
+The clusters of each level are listed in ``doc/spare_clusters.rst``, written by ``scripts/spare_table.py`` from the final DEFs.
+
+The decap is 40 pF by the estimate of the specification (N times the input capacitance of ``INVx1`` at TT for ``DECAPxN``), placed FIRM after global routing beside clock buffers and gates, then in the busiest register bins and beside the macros, and kept out of the 12 um edge strips and of the clusters.
+Sign-off checks only the static drop, so the dynamic drop at this block rests on that estimate and on the chip's own analysis.
+
+.. include:: spare_clusters.rst
+
 Scan
 ----
 
