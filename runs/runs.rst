@@ -5,6 +5,7 @@ Each row is a run of the flow or of the sign-off command that decided something;
 Slacks are at the slow corner for setup and the fast corner for hold, in ps.
 Area is the standard-cell area without the 20 macros (21,500 um2).
 A dash is a figure that the run did not reach: the tree with the SRAM clock pins hung after it was stopped at 59 to 87 ps of skew, before any timing.
+In the rows of ``21_spares_decap.rst`` a dash is also a figure whose log was not kept, and the area of a flow row is that of its final DEF, counted as sign-off counts it.
 
 ==========================  =========  ================  ======  =====  ======  ========  =====  ===========  ==========================
 Run                         KEY_BYTES  Stage reached     WNS     TNS    Hold    Overflow  DRC    Area (um2)   Record
@@ -40,4 +41,11 @@ release 1.2, base           15         sign-off          +98.1   0      +12.2   
 release 1.2, ECO            15         sign-off          +84.5   0      +12.2   0         0      9,481        20_release_1_2.rst
 release 1.2, 1 GHz grade    15         sign-off          +19.7   0      +12.2   0         0      9,481        20_release_1_2.rst
 release 1.2, compact        15         sign-off          +106.8  0      +8.9    0         0      9,612        20_release_1_2.rst
+spares, routed hold repair  15         detailed route    +116.8  0      +1.4    \-        \-     \-           21_spares_decap.rst
+spares, own hold repair     15         detailed route    +116.9  0      +14.9   \-        0      9,761        21_spares_decap.rst
+spares, trial base          15         sign-off          +106.0  0      +9.5    \-        0      9,812        21_spares_decap.rst
+spares, trial compact       15         sign-off          +96.9   0      +11.6   0         0      10,031       21_spares_decap.rst
+gate nets before the tree   15         detailed route    +137.0  0      +14.8   0         0      \-           21_spares_decap.rst
+spares FIRM, base           15         GDS               +89.9   0      +14.9   0         0      9,737        21_spares_decap.rst
+spares FIRM, compact        15         GDS               +72.0   0      +14.9   0         0      9,894        21_spares_decap.rst
 ==========================  =========  ================  ======  =====  ======  ========  =====  ===========  ==========================
