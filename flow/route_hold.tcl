@@ -15,6 +15,12 @@ if {$port_hold_margin > 0} {
   set_input_delay {*}$::core_edge -min [expr {-$port_hold_margin}] [concat $::west_inputs [get_ports out_ready]]
 }
 
+# Sign-off reads hold at the SRAM inputs up to 5.5 ps worse again, so their
+# clock pins take that much more hold uncertainty in this session.
+if {$macro_hold_margin > 0} {
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin}] [macro_clock_pins]
+}
+
 define_process_corner -ext_model_index 0 X
 set extraction_rules $platform_dir/rcx_patterns.rules
 

@@ -125,6 +125,10 @@ set vt_swap_margin 15
 # the hold stage alone, so that port paths keep a margin over the two extractions
 set routed_hold_margin 15
 set port_hold_margin 8
+# the SRAM clock pins' hold uncertainty is raised by this much over the
+# constraints' own (hold_uncertainty) in the same stage
+set hold_uncertainty 8
+set macro_hold_margin 6
 
 # decap after global routing: DECAPxN counts as N times an INVx1 input, kept
 # out of the port columns (port_column_width and this much) and the spare clusters
