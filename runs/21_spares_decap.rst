@@ -5,7 +5,7 @@ From release 1.3 the base and the compact derivative carry spare clusters after 
 This record compares the first two layouts with both, signed off as trials, with release 1.2, and gives each fault met on the way with its cause, fix and figures.
 The trial layouts are the base of final DEF SHA-256 ``1312cd6d`` (flow folder ``build/pnr_old``) and the compact of ``6ff81800`` (``build/rde_compact_old``), each signed off with every check into ``/var/cache/tvertsa-rde/try``.
 Release 1.2 is the sign-off of commit f4d8ca3 (``20_release_1_2.rst``), base ``04713fb4`` and compact ``d71a9621``.
-The layouts of release 1.3 itself are built again at commit 9abb510 and are recorded in run 23, so the figures here are those of the trial layouts and of the runs named with them.
+The layouts of release 1.3 itself are built again at commit 7469574 and are recorded in ``23_release_1_3.rst``, so the figures here are those of the trial layouts and of the runs named with them.
 
 Both trial sign-offs failed only the two items that release 1.2 also left open or failed:
 
@@ -239,10 +239,38 @@ trial compact             ``u_ingress.skid_count[0]$_SDFF_PP0_``      ``u_dispat
 The base's worst hold at FF moved from +12.2 ps (``u_context_store.park_state[22]`` into ``u_bank0_state`` ``wd_in[54]``) to +9.5 ps, at ``u_context_store.park_header[335]`` into ``u_bank1_header2`` ``wd_in[79]``, with ``wd_in[69]`` at +9.6 and ``u_bank1_header3`` ``wd_in[38]`` at +9.9 ps.
 These three SRAM write inputs are the only endpoints of the trial base below +10 ps.
 
+SRAM write inputs at FF
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The trial base's sign-off read hold at FF of +9.5 ps at three SRAM write inputs, below the +10 ps kept for flat chip timing, where the flow's post-route hold stage had read +14.9 ps or more:
+
+.. code-block:: text
+
+   0.009526  u_context_store.u_bank1_header2.u_macro/wd_in[79]   from u_context_store.park_header[335]
+   0.009562  u_context_store.u_bank1_header2.u_macro/wd_in[69]   from u_context_store.park_header[325]
+   0.009920  u_context_store.u_bank1_header3.u_macro/wd_in[38]   from u_context_store.park_header[422]
+
+These paths end at the macros' typical-only timing views, and sign-off reads them about 5.5 ps worse than the flow's two-corner session with its own extraction, as it read the compact's west inputs 7.2 ps worse in release 1.2.
+The hold stage now gives the 21 SRAM clock pins a hold uncertainty of 14 ps in its own session, 6 ps (``macro_hold_margin``) over the constraints' 8 ps, so that their inputs are repaired to that much more margin (commit 7469574).
+A probe on the routed base before the change showed the pin uncertainty taking exactly 6.0 ps from the hold slack at ``u_bank1_header2/wd_in[79]`` (21.15 to 15.15 ps).
+The base and compact were then built again and timed by sign-off's slack check alone (``signoff run --only slack``), the same layouts as the release run builds (final DEF SHA-256 ``2c0f9779`` and ``148d92db``):
+
+==============================  ========================  ========================
+Figure                          Base                      Compact
+==============================  ========================  ========================
+hold buffers added in 12_hold   1,068                     698
+hold, FF, func (ps)             +12.5                     +12.6
+worst hold endpoint, FF         ``u_egress.g_slot[6]``    ``u_ready_lists``
+                                ``.header[82]/SI``        ``.length[8]/SI``
+setup, SS, func (ps)            +108.7                    +85.1
+==============================  ========================  ========================
+
+The worst hold endpoints are now scan inputs, timed in the functional mode as well, and no SRAM input is the worst.
+
 Not checked or still open
 -------------------------
 
-- The trial base's hold at FF in sign-off, +9.5 ps at three SRAM write inputs, is below the +10 ps that the specification keeps for flat chip timing, although the flow read +14.9 ps or more. The port hold margin covers only the west inputs and ``out_ready``. The SRAM paths use the macros' typical-only timing views, so these slacks are estimates. It was not repaired in this record.
+- The SRAM paths use the macros' typical-only timing views, so their hold slacks are estimates, and the 6 ps margin rests on the difference seen in the trial base.
 - The decap capacitance rests on the estimate of N times the input capacitance of ``INVx1`` per ``DECAPxN`` cell, which the kit's extracted netlists put about 14% high. Sign-off checks only the static drop, so the dynamic drop that the decap serves was not checked.
 - The clock skew at SS grew through routing in every run with the bounds (24.4 to 34.8 ps in the gate-net run, 28.8 to 40.8 ps in the trial compact), and sign-off reads 31.9 and 43.3 ps for the trial layouts against 26.3 and 38.7 ps in release 1.2. The cause was not examined. The trial compact's port register skew, 27.2 ps at SS, is within sign-off's 58.8 ps and the project's 30 ps, with less room than before.
 - The first base's folder was deleted, so its figures (hold stage, 434 leaf buffers, 44.3 and 46.3 ps) are those of its logs as recorded in the tool notes, the commit messages and this text. The same holds for the compact built with the split after the tree (73.9 ps) and for the base with buffers added under the gates after the tree (44.7 ps), whose folders were not kept.
