@@ -144,9 +144,23 @@ after              569 functional cells changed of 55,389          PASS at 1.03%
                                                                    spares and 400 removed decap apart
 =================  ==============================================  ==========================================
 
+Floorplan check
+---------------
+
+The floorplan and scan check of the placed design (``make check-floorplan``, run by CI) counted the spare flip-flops among the scan flops, so ``every scan flop in one chain`` failed with 15,203 stitched of 15,258 and ``unscanned flops`` listed them.
+It now leaves the spare flip-flops (``SDFH`` cells named ``spare_``) out of both and holds them off the chains in an item of its own.
+On a copy of the base's placed DEF in which a stitched flop was renamed ``spare_99_16`` it fails:
+
+.. code-block:: text
+
+   FAIL  every scan flop in one chain: 15203 stitched of 15202 scan flops
+   FAIL  spare flops off the chains: 56 spare flops, 1 stitched ['spare_99_16']
+
+On the base's and the compact's placed designs of release 1.3 every item passes (55 and 49 spare flops, none stitched).
+
 Not checked
 -----------
 
-The ECO revision, the speed grade and the compact derivative have not yet been built with spares, so the new items were run on them only as released (release 1.2 compact: every spare and decap item fails, since it has neither).
-The check does not report decap by placement priority (clock buffers, register bins, macro supply pins).
+The ECO revision, the speed grade and the compact derivative built with spares were checked later in the run of ``23_release_1_3.rst``; before that the new items ran on them only as released (release 1.2 compact: every spare and decap item fails, since it has neither).
+The check does not report decap by placement priority (clock buffers, register bins, macro supply pins); the decap stage's log does.
 The bench's own failure path was not run again after the change of the verdict search.

@@ -788,9 +788,14 @@ def check_scan(report, design, settings, lefs):
             net = net_of.get((driver, "CLK")) or net_of.get((driver, "A"))
         return None
 
-    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    # the spare flip-flops are scan cells that no chain may reach
+    spare_flops = {name for name, component in components.items()
+                   if component["master"].startswith("SDFH") and name.startswith("spare_")}
+    scan_flops = {name for name, component in components.items()
+                  if component["master"].startswith("SDFH") and name not in spare_flops}
     other_flops = sorted(name for name, component in components.items()
-                         if re.match(r"(DFF|SDF|DHL|DLL)", component["master"]) and name not in scan_flops)
+                         if re.match(r"(DFF|SDF|DHL|DLL)", component["master"])
+                         and name not in scan_flops and name not in spare_flops)
     unscanned = [name for name in other_flops if not components[name]["master"].startswith("DFFASRHQN")]
     report.item(not unscanned, "unscanned flops",
                 f"{len(other_flops)} kept, {len(unscanned)} of them not reset synchronizers {unscanned[:3]}")
@@ -818,8 +823,12 @@ def check_scan(report, design, settings, lefs):
 
     stitched = [flop for chain in chains for flop in chain]
     report.item(not problems, "chains traced", f"{SCAN_CHAINS} chains from scan_in to scan_out {problems[:3]}")
-    report.item(len(stitched) == len(set(stitched)) == len(scan_flops), "every scan flop in one chain",
+    report.item(len(stitched) == len(set(stitched)) == len(scan_flops) and set(stitched) == scan_flops,
+                "every scan flop in one chain",
                 f"{len(set(stitched))} stitched of {len(scan_flops)} scan flops")
+    spares_stitched = sorted(spare_flops & set(stitched))
+    report.item(not spares_stitched, "spare flops off the chains",
+                f"{len(spare_flops)} spare flops, {len(spares_stitched)} stitched {spares_stitched[:3]}")
 
     core_lengths = [len(chain) for chain in chains[:SCAN_CHAINS - 1]]
     report.item(max(core_lengths) - min(core_lengths) <= 1, "core chains balanced",
