@@ -175,7 +175,7 @@ Testbench runs are named as in ``tb/``, and layout items by the flow stage or si
        Counted as standard cells they would dilute the SLVT share by about a third and raise the ECO's 4% allowance by about 1,000 cells, with no change to the logic.
      - serious
      - Spare, tie, decap, fill and tap cells are counted apart, and the cell count, the SLVT share and the ECO allowance are taken over functional cells alone.
-       The amount is sized to one cycle's switched charge, 40 pF (about 13,000 cells).
+       The amount is sized to one cycle's switched charge, 40 pF, which took 17,709 cells in the base and 18,679 in the compact derivative of release 1.3, in at most half of each row gap.
      - the targets check, and the ECO's cell count
    * - M5
      - The compact's 20 west input registers ended at +8.9 ps at FF in release 1.2, under the +10 ps kept for flat chip timing.
@@ -183,7 +183,8 @@ Testbench runs are named as in ``tb/``, and layout items by the flow stage or si
      - serious
      - The +10 ps stands at every level of release 1.3.
        The post-route hold stage lowers the minimum input delay of the west inputs and ``out_ready`` by ``port_hold_margin`` (8 ps) in its own session, so that the port paths are repaired to that much more margin than the others.
-     - the release's hold figures at FF at every level, with the port paths repaired to the port hold margin
+       The first trial base with spares then read +9.5 ps at three SRAM write inputs in sign-off, where the flow read +14.9 ps, so the same stage also gives the SRAM clock pins 6 ps more hold uncertainty (``macro_hold_margin``).
+     - the release's hold figures at FF at every level (``runs/21_spares_decap.rst``, ``runs/23_release_1_3.rst``)
    * - M7
      - The spare flip-flops are on no chain, because the chains are stitched before the spares are added.
        A scan check that expects every flip-flop but the reset synchronizers on a chain then fails, and the specification's list of unscanned flip-flops is wrong.
