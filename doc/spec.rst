@@ -789,7 +789,8 @@ No Liberty of the kit describes the decap cells.
 ``DECAPxN`` has N times the fins of ``INVx1_ASAP7_75t_R``, so its capacitance is taken as N times the input capacitance of ``INVx1_ASAP7_75t_R`` at TT in the kit's Liberty, 0.620 fF, or 6.20 fF for ``DECAPx10``.
 A small-signal simulation of the kit's extracted ``DECAPx10`` and ``DECAPx1`` netlists with its TT transistor models gives 5.36 and 0.56 fF at 0.7 V, so the estimate may be about 14% high, and the 40 pF by this count about 35 pF by the netlists.
 40 pF is 64,500 units of ``DECAPx1``.
-Filled into the gaps of the release 1.2 layouts outside the edge strips, largest cells first, it takes about 13,000 cells (3,400 of them ``DECAPx10``) and 2,300 um2 in the base, and 14,000 cells and 2,300 um2 in the compact, about a quarter of the functional cell area.
+Filled into whole gaps of the release 1.2 layouts outside the edge strips, largest cells first, it would take about 13,000 cells (3,400 of them ``DECAPx10``) and 2,300 um2 in the base, and 14,000 cells and 2,300 um2 in the compact, about a quarter of the functional cell area.
+Filled into at most half of each gap, as the stage does, it took 17,709 cells in the base and 18,679 in the compact derivative of release 1.3, most of them beside clock cells (``runs/21_spares_decap.rst``).
 These figures are estimates. The decap count and its capacitance by the same count are reported by the targets check, the cells in each priority by the decap stage's log, and both are recorded in ``runs/21_spares_decap.rst``.
 
 A decap cell has no transistor off with a voltage across it, so it leaks only through its gates.
