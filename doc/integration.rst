@@ -44,21 +44,22 @@ Clock insertion delay
 
 The port budgets count from the mean clock arrival at the block's registers, so the chip must balance its clock pins to the block's mean insertion delay.
 It is measured from the ``clk`` and ``cfg_clk`` pins to the register clock pins, midway between early and late arrival under the 5% derate, with SRAMs and clock gates left out.
-The figures below come from the views built on the sign-off extraction (``VIEW_EXTRACT=1``, see Parasitics) in the runs of ``runs/09_views.rst``, and the finish stage's SPEF gives ``clk`` 1.4 to 1.9 ps less.
+The figures below come from the views of release 1.3, built on the sign-off extraction (``VIEW_EXTRACT=1``, see Parasitics) in the run of ``runs/23_release_1_3.rst`` (``rde_func_clocks.txt`` of each level's views).
 
 =============  ======  ===========  ===========  =============  ===============
 Clock          Corner  Base (ps)    ECO (ps)     1 GHz (ps)     Compact (ps)
 =============  ======  ===========  ===========  =============  ===============
-``clk``        SS      248.9        248.9        248.9          277.9
-``clk``        TT      184.7        184.7        184.7          205.4
-``clk``        FF      149.5        149.5        149.5          165.6
-``cfg_clk``    SS      106.0        106.0        106.0          105.3
-``cfg_clk``    TT      77.2         77.2         77.2           76.4
-``cfg_clk``    FF      61.4         61.4         61.4           60.6
+``clk``        SS      262.1        262.2        262.1          272.5
+``clk``        TT      193.0        193.0        193.0          199.1
+``clk``        FF      154.7        154.7        154.7          159.0
+``cfg_clk``    SS      106.3        106.3        106.3          106.7
+``cfg_clk``    TT      77.2         77.2         77.2           77.1
+``cfg_clk``    FF      61.1         61.1         61.1           61.0
 =============  ======  ===========  ===========  =============  ===============
 
-The speed grade keeps the base's clock tree, so its insertion delays are the base's (``rde_func_clocks.txt`` of ``build/views_grade``, from the run of ``runs/14_grade_closure.rst``).
-The compact derivative has a tree of its own, whose ``clk`` insertion is 29 ps longer at SS than the base's (``build/views_compact``, from the layout of ``runs/20_release_1_2.rst``), so a chip that takes it in place of the base must balance its clock pin to the derivative's figure.
+The ECO revision and the speed grade keep the base's clock tree, so their insertion delays are the base's within 0.1 ps.
+The compact derivative has a tree of its own, whose ``clk`` insertion is 10 ps longer at SS than the base's, so a chip that takes it in place of the base must balance its clock pin to the derivative's figure.
+Release 1.3's trees are 13 ps (base) longer and 5 ps (compact) shorter at SS than release 1.2's (248.9 and 277.9 ps), since the tree builder now forms smaller leaf clusters.
 
 Constraints
 ~~~~~~~~~~~
@@ -170,10 +171,10 @@ The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 straps, which the 
 The block's static IR drop is held to 3% of the supply on each rail, measured from its own supply pins to every cell and macro pin at the typical corner (21 mV at 0.7 V).
 The chip grid's drop up to those pins adds to it, so the chip must hold its own drop at this block to its total limit less 3%.
 The SRAMs are counted at full rate, 40.4 mW in all.
-On the testbench's workload run at 850 MHz, sign-off gives the block 108.0 mW in both revisions, 91.7 mW of it in the macros as their Liberty and the assumed full-rate figures state, so the figure is an estimate (``runs/12_release.rst``).
-The speed grade is held to the same 3% with the SRAM powers scaled to 1 GHz (47.5 mW in all), and on the same workload at 1 GHz sign-off gives it 125.5 mW, 107.4 mW of it in the macros, with a static drop of 2.00% on the worst rail (``runs/14_grade_closure.rst``).
-Its leakage is 2.59 mW at TT, nearly all of it the macros' typical figure, and its 292 cells of faster flavours add 0.57 uW to the standard cells' 11.9 uW.
-The compact derivative is held to the same 3% with the base's SRAM powers, and on the workload at 850 MHz sign-off gives it 108.1 mW, with a static drop of 1.19% on the worst rail, less than the base's because its cells lie nearer the supply pins (``runs/20_release_1_2.rst``).
+On the testbench's workload run at 850 MHz, sign-off gives the block 108.4 mW in both revisions of release 1.3, 91.7 mW of it in the macros as their Liberty and the assumed full-rate figures state, so the figure is an estimate (``runs/23_release_1_3.rst``).
+The speed grade is held to the same 3% with the SRAM powers scaled to 1 GHz (47.5 mW in all), and on the same workload at 1 GHz sign-off gives it 125.9 mW, 107.4 mW of it in the macros, with a static drop of 2.00% on the worst rail (``runs/23_release_1_3.rst``).
+Its leakage is 2.59 mW at TT, nearly all of it the macros' typical figure; in release 1.1 its 292 cells of faster flavours added 0.57 uW to the standard cells' 11.9 uW (``runs/14_grade_closure.rst``), and release 1.3 swaps 393.
+The compact derivative is held to the same 3% with the base's SRAM powers, and on the workload at 850 MHz sign-off gives it 108.3 mW, with a static drop of 1.19% on the worst rail, less than the base's because its cells lie nearer the supply pins (``runs/23_release_1_3.rst``).
 
 Spare cells and decap
 ---------------------
