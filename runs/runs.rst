@@ -48,4 +48,10 @@ spares, trial compact       15         sign-off          +96.9   0      +11.6   
 gate nets before the tree   15         detailed route    +137.0  0      +14.8   0         0      \-           21_spares_decap.rst
 spares FIRM, base           15         GDS               +89.9   0      +14.9   0         0      9,737        21_spares_decap.rst
 spares FIRM, compact        15         GDS               +72.0   0      +14.9   0         0      9,894        21_spares_decap.rst
+SRAM hold margin, slack     15         sign-off slack    +108.7  0      +12.5   0         0      \-           21_spares_decap.rst
+release 1.3, base           15         sign-off          +108.7  0      +12.5   0         0      9,744        23_release_1_3.rst
+release 1.3, ECO            15         sign-off          +71.6   0      +11.1   0         0      9,744        23_release_1_3.rst
+release 1.3, 1 GHz grade    15         sign-off          +18.5   0      +12.5   0         0      9,744        23_release_1_3.rst
+release 1.3, compact        15         sign-off          +85.1   0      +12.6   0         0      9,899        23_release_1_3.rst
+DRC draws, release 1.3      15         DRC alone         \-      \-     \-      \-        0      \-           23_release_1_3.rst
 ==========================  =========  ================  ======  =====  ======  ========  =====  ===========  ==========================
