@@ -254,16 +254,16 @@ Every draw passed, with no marker outside the 14 rules that stock blocks break t
 ==================  ====================  ===================  =============================================================
 Level               Draws                 Windows checked      Parts counted on their own
 ==================  ====================  ===================  =============================================================
-ECO revision        release, seeds 1-5    269 of 570 (47.2%)   east edge (columns 28 and 29) 23 of 38; windows with a cell
+ECO revision        release, seeds 1-7    293 of 570 (51.4%)   east edge (columns 28 and 29) 24 of 38; windows with a cell
                                                                changed by the ECO 11 of 17
-compact derivative  release, seeds 1-6    234 of 459 (51.0%)   band (rows 4 to 8) 126 of 135; south macro row (rows 0 to 3)
-                                                               65 of 108; north macro row (rows 9 to 16) 43 of 216; edge
-                                                               strips (columns 0 and 1, 25 and 26) 23 and 22 of 34
+compact derivative  release, seeds 1-7    240 of 459 (52.3%)   band (rows 4 to 8) 126 of 135; south macro row (rows 0 to 3)
+                                                               68 of 108; north macro row (rows 9 to 16) 46 of 216; edge
+                                                               strips (columns 0 and 1, 25 and 26) 27 and 22 of 34
 base                release, seed 1       169 of 570 (29.6%)
 speed grade         release               114 of 570 (20.0%)
 ==================  ====================  ===================  =============================================================
 
-The draws favour windows with many shapes, so each new one adds fewer windows not seen before (the compact's sixth added 11), and the north macro row, where the compact derivative's long buses run on M6, stays the least checked.
+The draws favour windows with many shapes, so each new one adds fewer windows not seen before (the compact's seventh added 6), and the north macro row, where the compact derivative's long buses run on M6, stays the least checked.
 
 Not checked or still open
 -------------------------
@@ -271,5 +271,5 @@ Not checked or still open
 - The views' timing against sign-off, 1 ps at every endpoint, at the base, the speed grade and the compact derivative (above).
 - The mutant score, 25 of 30 against 26, at every level.
 - No level is signed off, since sign-off's mutant item is open.
-- DRC is checked on part of each die: less than half of the ECO revision (47.2%), of the base (29.6%) and of the speed grade (20.0%), and 19.9% of the compact derivative's north macro row.
+- DRC is checked on part of each die: 51.4% of the ECO revision's windows and 52.3% of the compact derivative's, but 21.3% of the compact's north macro row, 29.6% of the base's and 20.0% of the speed grade's; 6 of the 17 windows with a cell that the ECO changed were never drawn.
 - The decap amount rests on the specification's estimate of its capacitance, and sign-off checks only the static drop.

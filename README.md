@@ -95,7 +95,7 @@ Open:
 - views against sign-off: in the release 1.3 run the views' timing matched sign-off within 1 ps at every endpoint only at the ECO revision; at the base and the speed grade a port endpoint differs by 1.07 ps at FF hold, and at the compact derivative by 1.43 ps at SS hold and 1.13 ps at SS setup, all port paths, with the worst slacks within 0.94 ps ([runs/23_release_1_3.rst](runs/23_release_1_3.rst)); the cause was not examined.
 - mutants: 25 of 30 caught against 26 at every level. The five survivors lie in logic that no port sequence reaches, argued from the specification in [runs/07_mutants.rst](runs/07_mutants.rst) after three attempts; the action merge stays out of the draw because the mutant flow misplaces its byte store (a fault of the sign-off command, `signoff/rde.toml`), tried again without the entry for this release with the same failure in all twelve runs.
 - sign-off's own port entries cannot hold the ECO's 610 and 590 ps budgets, because the locked 470 ps entries match first; the project's check `scripts/eco_budgets.py` holds them instead, and fails on the base constraints.
-- DRC: sign-off checks a fifth of the die's windows a run, by a seeded draw. On the release 1.3 layouts the release run's draw and more covered 269 of the ECO revision's 570 windows (47.2%, six draws), 234 of the compact derivative's 459 (51.0%, seven draws, but only 43 of the 216 over its north macro row), 169 of the base's (two draws) and 114 of the speed grade's (one), none with a marker beyond stock rules ([runs/23_release_1_3.rst](runs/23_release_1_3.rst)).
+- DRC: sign-off checks a fifth of the die's windows a run, by a seeded draw. On the release 1.3 layouts the release run's draw and seven more covered 293 of the ECO revision's 570 windows (51.4%) and 240 of the compact derivative's 459 (52.3%, but only 46 of the 216 over its north macro row), and two draws 169 of the base's, one 114 of the speed grade's, none with a marker beyond stock rules ([runs/23_release_1_3.rst](runs/23_release_1_3.rst)).
 - the decap amount rests on an estimate of its capacitance and of the block's own, and sign-off checks only the static drop.
 - the plan's 256 contexts can never fill through the ports (design review L8), so the allocator and lists are tested to full only by the unit testbenches.
 - the speed grade's flavour step never swaps a register, whose clock-to-output is the largest stage of its worst path.
