@@ -23,6 +23,23 @@ The command built the base, then the ECO revision, the speed grade and the compa
    SIGNOFF OPEN rde_1ghz (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN rde_compact (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Lines of the four sign-off reports (``build/signoff/rde.log``, ``build/eco_signoff.log``, ``build/signoff/rde_1ghz.log``, ``build/signoff/rde_compact.log``), the same at every level except the item counts shown:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       5 of 5 items passed           (ECO revision; speed grade 6 of 6)
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  goals        3 of 3 items passed           (ECO revision 4 of 4)
+         drop/VDD 1.7104 % (at most 3), 12 mV at u_ready_lists.u_links.u_macro      (base)
+         slew/func/TT 36.255 ps (at most 60), u_ingress.port_header[445]$_DFF_P_/CLK  (compact)
+         die_area_um2 44548 (at most 44730)                                          (compact)
+
 The mutant score, 25 of 30 against 26, is the only open item at every level, as in every release (``signoff/pending``).
 The project's checks passed at every level: the scan shift through all 32 chains and the four-state reset check at all four, and the targets check with 20 items at the base, 21 at the ECO revision, 22 at the speed grade and 30 at the compact derivative.
 The views were built at all four levels, and the ECO revision's were held to sign-off within 1 ps at every endpoint, but the check of the views against sign-off (``make check-views``, the last step, which made the run exit with 2) failed at the other three, by little over its 1 ps tolerance at port endpoints:
