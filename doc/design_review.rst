@@ -6,7 +6,7 @@ Every finding below comes with its failing case, and the plan in the specificati
 Findings R1 to R8 come from that review.
 Findings L1 to L7 were found later by reading the plan and the wrappers, and L8 to L10 while the testbench and the layout were built.
 Findings C1 to C4 come from the review of the compact derivative's plan against its budgets, and C5 was found in its first detailed route.
-Findings M1 to M12 come from a reading of the plan for spare cells, decap, clock leaves and hold margins against the budgets.
+Findings M1, M3 to M5, M7, M8, M10 and M12 come from a reading of the plan for spare cells, decap, clock leaves and hold margins against the budgets, and M2, M6, M9 and M11 from a reading of the plan for the metal-only revision ``rde_metal_eco``, which also holds M5 and M7 as they apply to it.
 Of these only L6 was seen in a simulation, of the reset synchronizer alone, which also showed the fixed synchronizer keeping the port closed.
 
 Testbench runs are named as in ``tb/``, and layout items by the flow stage or sign-off check that shows them.
@@ -163,6 +163,12 @@ Testbench runs are named as in ``tb/``, and layout items by the flow stage or si
      - Release 1.3 is a set of full-mask revisions, and any later metal-only change starts from the final DEF of its ECO revision.
        Releases 1.0 to 1.2 have no spares.
      - the DEF hashes of the release run
+   * - M2
+     - A normal header that arrives with ``in_meta[31]`` = 1 while MARK_LIMIT is set.
+       With the flag ORed into the meta bit it leaves marked, and the deparser drops a header that finished normally.
+     - serious
+     - While MARK_LIMIT is set the bit is the engine's: a multiplexer (``AO22x1``) selects the pass-limit flag, so the header leaves with the bit clear.
+     - the patched testbench's runs with finished and pass-limit headers, each with ``in_meta[31]`` 0 and 1, which fail on a copy of the RTL with an OR; equivalence of the gate-level patch with the patched RTL
    * - M3
      - A cover of the band and the edge strips alone (36 clusters in the base and 19 in the compact at a 22 um radius) leaves the registers at the top of the 84 um north channels up to 94 um (base) and 103 um (compact) from a spare.
        A change there needs a wire along most of a channel.
@@ -185,6 +191,11 @@ Testbench runs are named as in ``tb/``, and layout items by the flow stage or si
        The post-route hold stage lowers the minimum input delay of the west inputs and ``out_ready`` by ``port_hold_margin`` (8 ps) in its own session, so that the port paths are repaired to that much more margin than the others.
        The first trial base with spares then read +9.5 ps at three SRAM write inputs in sign-off, where the flow read +14.9 ps, so the same stage also gives the SRAM clock pins 6 ps more hold uncertainty (``macro_hold_margin``).
      - the release's hold figures at FF at every level (``runs/21_spares_decap.rst``, ``runs/23_release_1_3.rst``)
+   * - M6
+     - The new flip-flop clocked from a gated leaf, or from a leaf that drives port registers, moves their skew or samples on the wrong edges, and a leaf at its sink bound breaks the slew target.
+     - minor
+     - Its clock comes from ``clknet_leaf_59_clk``, an ungated leaf of the register port's core side with 14 sinks and no port register, which grows to 15 of the 48 allowed. Slew and port-register skew are checked again.
+     - sign-off's clocks check and frozen clock tree (one sink added, listed), and the targets check of leaves and port-register skew on the revision
    * - M7
      - The spare flip-flops are on no chain, because the chains are stitched before the spares are added.
        A scan check that expects every flip-flop but the reset synchronizers on a chain then fails, and the specification's list of unscanned flip-flops is wrong.
@@ -196,6 +207,11 @@ Testbench runs are named as in ``tb/``, and layout items by the flow stage or si
      - minor
      - Each tie cell drives at most 10 inputs, so a cluster has 4.
      - sign-off's fanout check, and the targets check of tie fanout
+   * - M9
+     - A rerouted net that breaks the antenna rule is repaired by the router with a diode, which is a new cell and changes the base layers.
+     - minor
+     - The revision repairs antennas by changing layers alone, and a base layer that differs fails the mask comparison.
+     - sign-off's antenna check and frozen base layers, and the mask comparison of the revision's stage
    * - M10
      - Decap placed wherever rows are free fills the edge strips, where the port registers, their leaf buffers and the west hold repair stand, and where the ECO revision places its east port buffers beside their moved pins.
        The ECO would then find no free sites there and move cells against its allowance.
@@ -203,6 +219,11 @@ Testbench runs are named as in ``tb/``, and layout items by the flow stage or si
      - serious
      - No decap in the edge strips (``port_column_width`` plus 2 um) or within 2 um of a spare cluster, and the gaps beside macros come third in its order, after clock cells and register bins.
      - the targets check of the kept-out regions, and the ECO's cell count
+   * - M11
+     - A CONTROL write during traffic marks some headers already in the engine, and a check at the cycle of the write cannot be met by a bench that sees only the ports.
+     - minor
+     - The interface gives the window at the ports: a header accepted after the write's acknowledge follows the new value, a header sent before its request the old one, and any other either.
+     - the patched testbench's write during traffic, checked against that window
    * - M12
      - The specification gives the port-register skew limit as 58.8 ps (C4), but the project's own check holds the port registers to 30 ps, so a tree can pass sign-off and fail the project's check with no rule in the specification behind it.
      - minor

@@ -176,3 +176,26 @@ The core side starts no new access after a register-port reset until it has seen
 A request held high through the reset is therefore not served until ``cfg_req`` has been low, and the next request after the reset is served once.
 
 After either reset ends, the first access or transfer may come in the first cycle.
+
+Metal-only revision: CONTROL.MARK_LIMIT
+---------------------------------------
+
+The metal-only revision ``rde_metal_eco`` adds one control bit. Everything above stays true of it, except that CONTROL has a second read-write bit.
+
+=============  ==========  ======  ==============================================================================
+Address        Name        Access  Contents
+=============  ==========  ======  ==============================================================================
+0x0000         CONTROL     RW      bit 0 ENABLE, bit 1 MARK_LIMIT, other bits read 0; both reset 0 by the core reset
+=============  ==========  ======  ==============================================================================
+
+MARK_LIMIT is cleared by the core reset and kept by the register-port reset, as ENABLE is.
+
+While MARK_LIMIT is set, ``out_meta[31]`` of every header that leaves carries its pass-limit flag instead of ``in_meta[31]``.
+The flag is 1 for a header that left after its ninth pass with the finish flag clear, which is exactly a header that counts in PASS_LIMIT, and 0 for any other header, whatever ``in_meta[31]`` was.
+Bits 30:0 of ``out_meta`` are ``in_meta[30:0]`` unchanged.
+While MARK_LIMIT is clear, ``out_meta`` is ``in_meta`` unchanged.
+
+The flag is taken when the header's last pass completes and it joins the egress queue, so a header waiting in the queue keeps the choice made then.
+At the ports, a header follows the value written by the last CONTROL write acknowledged before the header was accepted (0 after a core reset).
+It may instead follow the value of any CONTROL write whose acknowledge came after the header was accepted and whose request came before the header was sent.
+So with a single write, every header accepted after its acknowledge follows the new value, every header sent before its request follows the old one, and any other may follow either.

@@ -876,3 +876,68 @@ static IR drop                  3% per rail                      sign-off power 
 SLVT share                      at most 32% of cells             project check on the final netlist
 ECO cell changes                at most 4% of standard cells     ECO script's count
 ==============================  ===============================  =============================================
+
+Metal-only revision
+-------------------
+
+The revision ``rde_metal_eco`` adds ``CONTROL.MARK_LIMIT`` (doc/interface.rst, "Metal-only revision"), so that the deparser can drop the headers that leave at the pass limit, which it cannot tell from finished ones.
+It is made on the layout that the chip holds, the ECO revision of release 1.3 (final DEF SHA-256 ``5d81d170...``), by a change of the metal and via layers alone: spare cells are joined by new wires, and every cell keeps its master, place and orientation.
+The base, the ECO revision, the speed grade and the compact derivative are not changed by it.
+
+Logic change
+^^^^^^^^^^^^
+
+The RTL change is a patch in ``eco/metal/rtl.patch``, applied by make to a copy of the frozen RTL.
+The register port gains the register ``mark_limit``, written with bit 1 of a CONTROL write and cleared by the core reset, exactly as ``enable`` is, and CONTROL reads it back in bit 1.
+Meta bit 31 of a header that joins the egress queue becomes ``mark_limit ? done_pass_limit : done_meta[31]``.
+The select is a multiplexer, not an OR with the meta bit, so a normal header that arrived with ``in_meta[31]`` set leaves with the bit clear while the mark is on.
+``done_pass_limit`` is the merge register that already counts PASS_LIMIT, so the flag and the counter always agree.
+The bit is taken at the egress queue's input, where the merge hands over a finished header, and not at the link: a header that waits in the queue keeps the value of ``mark_limit`` of the cycle in which it joined.
+A CONTROL write acts in the cycle in which the register port serves it, before its acknowledge, and a header accepted after the acknowledge reaches the merge later still, so it follows the new value.
+A header sent before the write's request left the queue before the write could act, so it follows the old value.
+
+Gate-level patch
+^^^^^^^^^^^^^^^^
+
+No tool computes a functional patch from the RTL, so the gate-level change is written by hand against the ECO revision's netlist in ``eco/metal/patch.txt``, one ``net`` or ``connect`` line each, and proved before any layout work.
+``make metal-netlist-equiv`` applies it to the ECO revision's netlist (``eco/metal/patch_netlist.py``) and proves that netlist equal to the patched RTL.
+Its cells are those of spare cluster 13 (centre at about 131, 41 um), 9 um from ``u_cfg_port.enable`` and 5 um from ``u_action_merge.done_pass_limit``.
+The nets that it reads are the enable register's own write decode and the nets of the read path, found by tracing the netlist from the registers that keep their names.
+
+==================  ===========  =============================================  ===========================================
+Spare               Cell         Function                                       Reads
+==================  ===========  =============================================  ===========================================
+``spare_13_16``     ``SDFHx1``   ``mark_limit``, its output inverted (QN)       ``mark_limit_next``, clock ``clknet_leaf_59_clk``
+``spare_13_0``      ``INVx2``    ``mark_limit``                                 QN of ``spare_13_16``
+``spare_13_8``      ``AND2x2``   write of bit 1                                 write decode ``_045829_``, ``access_data[1]`` (``_024228_``)
+``spare_13_10``     ``AO21x1``   hold or write                                  write decode inverted ``_045827_``, ``mark_limit``, write of bit 1
+``spare_13_11``     ``OA21x2``   core reset clears                              hold or write (both A inputs), not reset (``net3980``)
+``spare_13_3``      ``NAND2x1``  read of CONTROL with the mark set, inverted    served read ``_024583_``, ``mark_limit``
+``spare_13_6``      ``NOR2x1``   read of CONTROL with the mark set              the NAND, address other than CONTROL ``_024595_``
+``spare_13_9``      ``OR2x2``    new ``D`` of ``u_cfg_port.read_data[1]``       old ``D`` (``_024642_``), the NOR
+``spare_13_1``      ``INVx2``    ``done_pass_limit``                            QN of ``u_action_merge.done_pass_limit``
+``spare_13_12``     ``AO22x1``   meta bit 31 into the egress                    ``mark_limit``, the flag, QN of ``spare_13_16``, ``done_meta[31]`` (``_020522_``)
+==================  ===========  =============================================  ===========================================
+
+Two existing pins move to new nets: ``D`` of ``u_cfg_port.read_data[1]`` to the OR, and the input of ``rebuffer4690`` to the AO22.
+``rebuffer4690`` drives exactly the nine egress slots' meta bit 31 and the bypass into ``out_meta``, while ``done_meta[31]`` itself also feeds the context store's park register, which must keep the bit of a header that goes round for another pass.
+The old driver of the read data bit keeps its load, the OR, and no functional cell is left without a load.
+
+Clock and scan
+^^^^^^^^^^^^^^
+
+The new flip-flop's clock pin leaves its tie net for ``clknet_leaf_59_clk``, the ungated leaf of ``u_cfg_port.enable``, ``u_action_merge.done_pass_limit`` and 12 other core registers, none of them a port register, driven by a ``BUFx4`` (LVT).
+The leaf grows from 14 to 15 sinks, within the 48 of the leaf bound, and no clock cell changes, so its slew and the skew of the port registers are checked again by sign-off and the targets check rather than expected to move.
+It is the one sink added to the tree, listed as an exception of the sign-off's frozen clock tree.
+
+The flip-flop is stitched into the chain of ``u_cfg_port.enable`` in metal, between that register and ``u_dispatch.access_outstanding``: its ``SI`` takes the enable register's output, its ``SE`` the enable register's scan-enable net, and the next register's ``SI`` takes its output.
+All three registers are on the same leaf, so the two new shift paths have no clock skew to repair.
+The chain grows by one register and one inversion, which the scan check traces from the netlist.
+
+Layout
+^^^^^^
+
+The stage ``eco/metal/`` works on the ECO revision's final DEF: it applies the patch, routes the changed nets with every other wire held, repairs antennas by layer changes alone (a diode would be a new cell), and writes the final views.
+Fill, decap and taps are unchanged.
+The masks that differ from the ECO revision's GDS are listed by ``scripts/mask_compare.py``, and a base layer among them fails the stage.
+The revision keeps the ECO revision's targets: setup at or above 0 at SS and hold at or above +10 ps at FF in both modes, the 610 and 590 ps link budgets, static drop, clock-pin slew and port-register skew, DRC, LVS, antennas and no signal above M7.

@@ -9,6 +9,8 @@ CLOCK_SPEF ?=
 CLOCK_SDC ?= sdc/rde_func.sdc
 # options of the targets check for a revision whose targets differ, such as the ECO's east span
 TARGET_OPTIONS ?=
+# options of the scan check, such as the spares that a metal-only change uses
+SCAN_OPTIONS ?=
 
 # netlist simulation from X without delays, top in NETLIST_TOP
 SIM_NETLIST ?= $(error SIM_NETLIST is not set: tools/tools.mk names the netlist simulation command)
@@ -47,7 +49,7 @@ netlist_bench = \
 check-scan: NETLIST_TOP = rde_scan_tb
 check-scan: $(CHECKS_DIR)/cells.v
 	mkdir -p $(CHECKS_DIR)/scan
-	$(PYTHON) scripts/scan_chains.py --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/scan/chains.svh
+	$(PYTHON) scripts/scan_chains.py --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/scan/chains.svh $(SCAN_OPTIONS)
 	$(call netlist_bench,scan,SCAN,tests/scan/rde_scan_tb.sv,-I$(CHECKS_DIR)/scan)
 
 check-xprop: NETLIST_TOP = rde_xprop_tb

@@ -17,6 +17,19 @@ class Unreadable(Exception):
     pass
 
 
+def used_spares(path):
+    """Spare cells that a metal-only patch connects (its 'connect INSTANCE PIN NET' lines)."""
+    try:
+        with open(path) as handle:
+            lines = [line.split("#", 1)[0].split() for line in handle]
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error}")
+    used = {words[1] for words in lines if len(words) == 4 and words[0] == "connect" and SPARE_NAME.match(words[1])}
+    if not used:
+        raise Unreadable(f"{path} connects no spare cell")
+    return used
+
+
 def read_netlist(path, top):
     try:
         with open(path) as handle:
@@ -141,19 +154,21 @@ def main():
     parser.add_argument("--top", default="rde")
     parser.add_argument("--chains", type=int, default=32)
     parser.add_argument("--out", required=True, help="SystemVerilog include with the expected chains")
+    parser.add_argument("--used-spares", help="patch of a metal-only change, whose spare flops are functional")
     arguments = parser.parse_args()
 
     try:
         cells, aliases = read_netlist(arguments.netlist, arguments.top)
         find, loads = build_nets(cells, aliases)
         chains = [trace(index, cells, find, loads) for index in range(arguments.chains)]
+        used = used_spares(arguments.used_spares) if arguments.used_spares else set()
     except Unreadable as error:
         print(f"ERROR  {error}")
         return 2
 
-    # spare flip-flops are never stitched, and every other scan flop must be
+    # unused spare flip-flops are never stitched, and every other scan flop must be
     scan_flops = {name for name, (master, pins) in cells.items() if SCAN_FLOP.match(master)}
-    spares = {name for name in scan_flops if SPARE_NAME.match(name)}
+    spares = {name for name in scan_flops if SPARE_NAME.match(name)} - used
     functional = scan_flops - spares
     stitched = {flop for chain, inverts in chains for flop in chain}
     lengths = [len(chain) for chain, inverts in chains]
@@ -164,7 +179,8 @@ def main():
                      f"'{{{', '.join(str(inverts) for chain, inverts in chains)}}};\n")
         handle.write(f"localparam int LONGEST_CHAIN = {max(lengths)};\n")
     print(f"{arguments.chains} chains of {min(lengths)} to {max(lengths)} flops, {len(stitched & functional)} stitched "
-          f"of {len(functional)} functional scan flops, {len(spares)} spare scan flops")
+          f"of {len(functional)} functional scan flops, {len(spares)} spare scan flops"
+          f"{f', {len(used & scan_flops)} of them used as functional' if used else ''}")
     status = 0
     unstitched = sorted(functional - stitched)
     if unstitched:
