@@ -7,6 +7,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include tests/unit/unit.mk
 -include eco/eco.mk
+-include eco/metal/metal.mk
 
 SHELL = /bin/bash
 .DEFAULT_GOAL := all
@@ -78,7 +79,8 @@ bench:
 	exit $$status
 
 # continuous integration: function, the unit testbenches, the flow through placement, equivalence of the placed
-# netlist, constraints on the placed design, and the floorplan and scan targets
+# netlist, constraints on the placed design, the floorplan and scan targets, and the metal-only revision's
+# patched testbench
 CI_DIR = build/ci
 
 .PHONY: ci
@@ -95,6 +97,8 @@ ci:
 	$(HELD_SCAN) signoff run signoff/rde_compact.toml --only lock,design --out $(CI_DIR)/compact -j 4
 	$(MAKE) early-compact
 	$(MAKE) check-floorplan-compact
+	$(MAKE) metal-src
+	$(HELD_SCAN) signoff run signoff/rde_metal_eco.toml --only lock,design,bench --out $(CI_DIR)/metal -j 4
 
 # every level: GDS, pictures and views, then every sign-off check and the project's own checks
 FINAL_NETLIST = $(PNR_DIR)/final.v
@@ -122,15 +126,18 @@ SIGNOFF_JOBS ?= 1
 
 .PHONY: all signoff signoffs level-checks check-levels signoff-base signoff-eco signoff-grade
 .PHONY: checks-base checks-eco checks-grade
-all: final picture views eco picture-eco views-eco grade picture-grade views-grade compact picture-compact views-compact
+all: final picture views eco picture-eco views-eco grade picture-grade views-grade compact picture-compact views-compact \
+  metal views-metal
 
-# Every level is built first, the three that follow the base side by side.
+# Every level is built first, the three that follow the base side by side, and then
+# the metal-only revision on the ECO revision.
 # The sign-offs then run side by side with the project's checks and the views,
 # which only read the built levels, and the views are held at the end to the
 # timing that sign-off has just written.
 signoff: final
 	status=0; \
-	$(MAKE) -j 3 eco grade compact || status=1; \
+	$(MAKE) -j 3 eco grade compact metal-synth metal-src || status=1; \
+	$(MAKE) metal || status=1; \
 	$(MAKE) level-checks > build/level_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) -j $(SIGNOFF_JOBS) signoffs || status=1; \
 	wait $$checks || status=1; \
@@ -138,18 +145,19 @@ signoff: final
 	$(MAKE) check-levels || status=1; \
 	exit $$status
 
-signoffs: signoff-base signoff-eco signoff-grade signoff-compact
+signoffs: signoff-base signoff-eco signoff-grade signoff-compact signoff-metal
 
 level-checks:
 	status=0; \
-	for target in checks-base checks-eco checks-grade checks-compact views views-eco views-grade views-compact; do \
+	for target in checks-base checks-eco checks-grade checks-compact checks-metal views views-eco views-grade views-compact \
+	  views-metal; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
 
 check-levels:
 	status=0; \
-	for target in check-views check-views-eco check-views-grade check-views-compact; do \
+	for target in check-views check-views-eco check-views-grade check-views-compact check-views-metal; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

@@ -12,9 +12,11 @@ MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 MASK_LAYERS = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 MASK_METAL = ^[MV][1-9]\b
 
-# The start's files are not prerequisites, so make never rebuilds the released
-# layout under a change. Its DEF must carry the released checksum instead.
-$(METAL_DIR)/1_patch.def $(METAL_DIR)/1_patch.nets $(METAL_DIR)/1_patch.rpt &: $(METAL_PATCH) eco/metal/apply.tcl $(METAL_COMMON)
+# The start's DEF is an order-only prerequisite: make brings the ECO revision up
+# to date first, but its date alone never runs the change again. It must carry
+# the released checksum, so a start rebuilt otherwise is refused.
+$(METAL_DIR)/1_patch.def $(METAL_DIR)/1_patch.nets $(METAL_DIR)/1_patch.rpt &: $(METAL_PATCH) eco/metal/apply.tcl $(METAL_COMMON) \
+  | $(METAL_START_DIR)/final.def
 	mkdir -p $(METAL_DIR)
 	echo "$(METAL_START_SHA256)  $(METAL_START_DIR)/final.def" | sha256sum --check --status || \
 	  { echo "metal: $(METAL_START_DIR)/final.def is not the layout with SHA-256 $(METAL_START_SHA256)"; exit 1; }
