@@ -19,7 +19,7 @@ The views of each revision are built by make from its routed database into a fol
 ``make views`` builds the base views in ``build/views_base`` from ``build/pnr``, and ``make views-eco`` builds those of the ECO revision in ``build/views_eco`` from ``build/eco``, once the ECO's own rules have brought that database up to date.
 ``make views-grade`` builds those of the speed grade in ``build/views_grade`` from ``build/rde_1ghz``, and fails unless its LEF abstract has the base's outline and every pin of the base's abstract with the same shapes and direction (``scripts/lef_compare.py``).
 ``make views-compact`` builds those of the compact derivative in ``build/views_compact`` from ``build/rde_compact``, and fails unless its abstract has every pin of the base's abstract with the same direction and use, in the same order along each edge, in its own outline (``scripts/lef_compare.py --own-outline``).
-The database, the folder and the two SDC files of a revision are the variables ``VIEW_PNR_DIR``, ``VIEWS_DIR``, ``VIEW_FUNC_SDC`` and ``VIEW_SHIFT_SDC`` of ``flow/views.mk``.
+The database, the folder and the two project SDC files of a revision are the variables ``VIEW_PNR_DIR``, ``VIEWS_DIR``, ``VIEW_FUNC_SDC`` and ``VIEW_SHIFT_SDC`` of ``flow/views.mk``.
 Every file in the folder is generated, and the runs that built both revisions' views are recorded in ``runs/09_views.rst``.
 
 ===============  ===================================  ============================================================================
@@ -31,7 +31,7 @@ Liberty          ``rde_SS.lib``, ``rde_TT.lib``,      timing model of the functi
                  ``rde_FF.lib``                       and FF (0.77 V, 0 C)
 netlist          ``rde.v``                            final netlist with scan, without filler and tap cells
 SPEF             ``rde.spef``                         extracted parasitics of the routed block
-SDC              ``rde_func.sdc``, ``rde_shift.sdc``  standalone constraints, one file per mode
+SDC              ``rde_MODE_CORNER.sdc``              standalone constraints, one file for each mode (``func``, ``shift``) and corner
 pin order        ``rde_pins.txt``                     every signal pin with its edge, order, layer and centre
 ===============  ===================================  ============================================================================
 
@@ -44,7 +44,7 @@ Clock insertion delay
 
 The port budgets count from the mean clock arrival at the block's registers, so the chip must balance its clock pins to the block's mean insertion delay.
 It is measured from the ``clk`` and ``cfg_clk`` pins to the register clock pins, midway between early and late arrival under the 5% derate, with SRAMs and clock gates left out.
-The figures below come from the views of release 1.3, built on the sign-off extraction (``VIEW_EXTRACT=1``, see Parasitics) in the run of ``runs/23_release_1_3.rst`` (``rde_func_clocks.txt`` of each level's views).
+The figures below come from the views of release 1.3, built on the sign-off extraction (``VIEW_EXTRACT=1``, see Parasitics) in the run of ``runs/23_release_1_3.rst`` (``rde_func_CORNER_clocks.txt`` of each level's views).
 
 =============  ======  ===========  ===========  =============  ===============
 Clock          Corner  Base (ps)    ECO (ps)     1 GHz (ps)     Compact (ps)
@@ -65,11 +65,12 @@ Constraints
 ~~~~~~~~~~~
 
 The project's constraints resolve each port's reference through a helper of the sign-off command, which a chip's timer does not have.
-The SDC of each mode is therefore written from the routed block by ``flow/views_sdc.tcl``.
-The session loads the routed DEF, the SPEF and the Liberty of all three corners, reads the mode's project SDC with the clock tree marked as built, and writes the constraints back with ``write_sdc``.
-Every port delay in the file then names, by ``-reference_pin``, the register clock pin whose arrival lies nearest the mean at all three corners, and the file sources nothing.
-That pin lies within 0.2 ps of the mean at every corner (``rde_func_clocks.txt`` beside the SDC gives each offset).
-Sign-off times one corner a session and picks the pin nearest the mean at that corner, so a port path can differ from sign-off's by that offset.
+The SDC of each mode and corner is therefore written from the routed block by ``flow/views_sdc.tcl``, in a session of its own.
+The session loads the routed DEF, the SPEF and the Liberty of one corner, reads the mode's project SDC with the clock tree marked as built, and writes the constraints back with ``write_sdc``.
+Every port delay in the file then names, by ``-reference_pin``, the register clock pin whose arrival lies nearest the mean at that corner, which is the pin that sign-off names, and the file sources nothing.
+``rde_MODE_CORNER_clocks.txt`` beside the SDC gives the pin and its offset from the mean.
+A timer must read the file of the corner that it times.
+Until release 1.3 one file served every mode's three corners with a pin chosen nearest the mean at all of them at once; its port paths lay up to 1.43 ps from sign-off's, because sign-off names another pin at each corner and a port path is timed against its reference pin's own derated clock path (``runs/24_views_corners.rst``).
 In the ``func`` file ``scan_en`` is held low by case analysis, as sign-off holds it.
 
 A timer reads the views as a fresh session does in ``make check-views``: the netlist, the SPEF, the Liberty of the cells and macros at one corner, and one SDC.
@@ -91,7 +92,7 @@ Liberty views
 
 Each Liberty view is written in a session of its own, with one corner loaded, from the functional SDC without its ``set_driving_cell`` lines, whose buffer the model would otherwise count into every arc.
 Its setup and hold arcs include the block's derates, while its clock-to-output arcs are nominal and take the derate of the top like any cell, so a top that applies the specification's 5% derate to the instance gets the flat block's clock-to-output.
-``scan_en`` is held low, so it has no arcs, and shift mode is timed at the top from the netlist, the SPEF and ``rde_shift.sdc``.
+``scan_en`` is held low, so it has no arcs, and shift mode is timed at the top from the netlist, the SPEF and ``rde_shift_CORNER.sdc``.
 The model writer leaves out exceptions with ``-to`` or ``-through``, which in this block are the bounds and hold exceptions between its two clocks, and the comparison below found no port arc that depends on them.
 
 ``make views`` compares every arc of the west inputs (setup and hold), the east outputs (clock-to-output, early and late) and the register port with the flat routed block at the view's corner.
@@ -189,7 +190,7 @@ Every input of a spare, the flip-flop's ``CLK``, ``D``, ``SI`` and ``SE`` includ
 The spares are placed FIRM and are dont_touch in the databases.
 
 A metal-only change may cut any spare input from its tie net and connect it to any net, connect a spare output to any input whose old driver it cuts off, and connect the spare flip-flop's ``CLK`` to a leaf net of the register tree near it.
-The spare flip-flop is on no scan chain, and a change that gives it a function leaves it unscanned.
+The spare flip-flop is on no scan chain, and a change that gives it a function either leaves it unscanned or stitches it into a chain in metal, as the metal-only revision does.
 A change may use the tie cells for any constant low, but no tie cell may then drive more than 10 inputs.
 It must not move, resize or remove any cell, including the decap and the filler, since those are base layers.
 The clusters of each level are listed in ``doc/spare_clusters.rst``, written by ``scripts/spare_table.py`` from the final DEFs.
@@ -198,6 +199,21 @@ The decap is 40 pF by the estimate of the specification (N times the input capac
 Sign-off checks only the static drop, so the dynamic drop at this block rests on that estimate and on the chip's own analysis.
 
 .. include:: spare_clusters.rst
+
+Metal-only revision
+-------------------
+
+``rde_metal_eco`` is release 1.3's ECO revision with ``CONTROL.MARK_LIMIT`` added by a change of the metal and via layers alone (doc/spec.rst, "Metal-only revision").
+Its cells, fill, decap, taps, pins, outline and clock tree cells are those of the ECO revision, so its base-layer masks are the ECO revision's and only the masks in ``build/metal_eco/masks.rpt`` are made again.
+It uses 10 cells of spare cluster 13, and its new flip-flop is one more sink of ``clknet_leaf_59_clk`` and the 487th register of scan chain 12, between ``u_cfg_port.enable`` and ``u_dispatch.access_outstanding``, so that chain holds one more flip-flop and inverts once more than the others.
+Its pins, their order and the LEF abstract are the ECO revision's, and its views are built by ``make views-metal`` into ``build/views_metal``.
+
+For software, CONTROL bit 1 is MARK_LIMIT (doc/interface.rst).
+It reads 0 on every other level, where a write of bit 1 has no effect, so a driver can tell the revision by writing it and reading it back.
+While it is set, the deparser takes ``out_meta[31]`` as the pass-limit flag and drops the headers that carry it, which are exactly those counted in PASS_LIMIT.
+The metadata format must then leave bit 31 to the engine, since a normal header's own bit 31 is lost on the way out.
+A change of the bit in traffic applies to the headers accepted after the write's acknowledge; the headers in the engine at that time may leave with either value.
+A core reset clears the bit, and a register-port reset keeps it.
 
 Scan
 ----

@@ -83,7 +83,7 @@ proc first_value {file pin} {
 # inputs held by case analysis in the views' constraints get no arcs
 set clocks {clk cfg_clk}
 set resets {rst_n cfg_rst_n}
-set handle [open $views_dir/model_func.sdc]
+set handle [open $views_dir/model_func_[lindex $::env(VIEW_CORNERS) 0].sdc]
 set held [regexp -all -inline -line {^set_case_analysis \S+ \[get_ports \{([^\}]+)\}\]} [read $handle]]
 close $handle
 set held [lmap {line port} $held {set port}]
@@ -139,18 +139,19 @@ foreach corner $::env(VIEW_CORNERS) {
 }
 
 # standalone constraints
-foreach mode $::env(VIEW_MODES) {
-  set handle [open $views_dir/${design_top}_$mode.sdc]
+foreach view [concat {*}[lmap mode $::env(VIEW_MODES) {lmap corner $::env(VIEW_CORNERS) {list $mode $corner}}]] {
+  lassign $view mode corner
+  set handle [open $views_dir/${design_top}_${mode}_$corner.sdc]
   set text [read $handle]
   close $handle
   if {[regexp {\msource\M|at_mean_arrival|::env} $text]} {
-    lappend failures "$mode: the SDC still calls the project's Tcl"
+    lappend failures "$mode $corner: the SDC still calls the project's Tcl"
   }
   set delays [regexp -all -inline -line {^set_(?:input|output)_delay .*$} $text]
   set referenced [lsearch -all -regexp $delays {-reference_pin \[get_pins }]
-  puts "views: $mode SDC has [llength $delays] port delays, [llength $referenced] with a reference pin"
+  puts "views: $mode $corner SDC has [llength $delays] port delays, [llength $referenced] with a reference pin"
   if {![llength $delays] || [llength $referenced] != [llength $delays]} {
-    lappend failures "$mode: [expr {[llength $delays] - [llength $referenced]}] of [llength $delays] port delays have no reference pin"
+    lappend failures "$mode $corner: [expr {[llength $delays] - [llength $referenced]}] of [llength $delays] port delays have no reference pin"
   }
 }
 

@@ -35,8 +35,9 @@ VIEWS_TCL = flow/settings.tcl flow/views_libraries.tcl
 views_unmatched = if grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing|not connected)' $(1) | grep -v 'timing group'; then \
   rm -f $(2); exit 1; fi
 
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/rde_$(mode)_%.sdc))
 VIEWS = $(VIEWS_DIR)/rde.gds $(VIEWS_DIR)/rde.lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/rde_%.lib) \
-  $(VIEWS_DIR)/rde.v $(VIEWS_DIR)/rde.spef $(VIEW_MODES:%=$(VIEWS_DIR)/rde_%.sdc) $(VIEWS_DIR)/rde_pins.txt
+  $(VIEWS_DIR)/rde.v $(VIEWS_DIR)/rde.spef $(VIEW_SDCS) $(VIEWS_DIR)/rde_pins.txt
 VIEW_PORTS = $(foreach side,flat model,$(VIEW_CORNERS:%=$(VIEWS_DIR)/ports_$(side)_%.txt))
 VIEW_TIMING = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/timing_$(mode)_SS.txt $(VIEWS_DIR)/timing_$(mode)_FF.txt)
 
@@ -117,40 +118,44 @@ $(VIEWS_DIR)/rde_pins.txt: $(VIEW_PNR_DIR)/final.def $(VIEW_PNR_DIR)/final.v scr
 	mkdir -p $(VIEWS_DIR)
 	$(PYTHON) scripts/pin_order.py --def $(VIEW_PNR_DIR)/final.def --netlist $(VIEW_PNR_DIR)/final.v --top rde -o $@
 
-# standalone constraints, with the reference arrivals of the routed clock tree
-# resolved; scan_en is held as sign-off holds it
+# standalone constraints, one file for each mode and corner, with the reference
+# arrivals of the routed clock tree resolved; scan_en is held as sign-off holds it.
+# Sign-off names the register nearest the mean at each corner, and a register
+# that serves every corner at once moved port paths by up to 1.4 ps against it
+# (runs/24_views_corners.rst).
 VIEW_SDC_INPUTS = $(VIEW_PNR_DIR)/final.def $(VIEW_SPEF) sdc/rde_func.sdc flow/views_sdc.tcl $(VIEWS_TCL) $(VIEW_SEQ)
 
-$(VIEWS_DIR)/rde_func.sdc $(VIEWS_DIR)/rde_func_clocks.txt &: $(VIEW_FUNC_SDC) $(VIEW_SDC_INPUTS)
-	$(HELD_SCAN) VIEW_MODE=func VIEW_MODE_SDC=$(VIEW_FUNC_SDC) $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/sdc_func.log flow/views_sdc.tcl
-	$(call views_unmatched,$(VIEWS_DIR)/sdc_func.log,$(VIEWS_DIR)/rde_func.sdc)
+$(VIEWS_DIR)/rde_func_%.sdc $(VIEWS_DIR)/rde_func_%_clocks.txt: $(VIEW_FUNC_SDC) $(VIEW_SDC_INPUTS)
+	$(HELD_SCAN) VIEW_MODE=func VIEW_CORNER=$* VIEW_MODE_SDC=$(VIEW_FUNC_SDC) $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/sdc_func_$*.log flow/views_sdc.tcl
+	$(call views_unmatched,$(VIEWS_DIR)/sdc_func_$*.log,$(VIEWS_DIR)/rde_func_$*.sdc)
 
-$(VIEWS_DIR)/rde_shift.sdc $(VIEWS_DIR)/rde_shift_clocks.txt &: $(VIEW_SHIFT_SDC) $(VIEW_SDC_INPUTS)
-	$(HELD_SCAN) VIEW_MODE=shift VIEW_MODE_SDC=$(VIEW_SHIFT_SDC) $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/sdc_shift.log flow/views_sdc.tcl
-	$(call views_unmatched,$(VIEWS_DIR)/sdc_shift.log,$(VIEWS_DIR)/rde_shift.sdc)
+$(VIEWS_DIR)/rde_shift_%.sdc $(VIEWS_DIR)/rde_shift_%_clocks.txt: $(VIEW_SHIFT_SDC) $(VIEW_SDC_INPUTS)
+	$(HELD_SCAN) VIEW_MODE=shift VIEW_CORNER=$* VIEW_MODE_SDC=$(VIEW_SHIFT_SDC) $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/sdc_shift_$*.log flow/views_sdc.tcl
+	$(call views_unmatched,$(VIEWS_DIR)/sdc_shift_$*.log,$(VIEWS_DIR)/rde_shift_$*.sdc)
 
 # The Liberty views take the functional constraints without set_driving_cell,
 # whose buffer the model would count into every arc.
-$(VIEWS_DIR)/model_func.sdc: $(VIEWS_DIR)/rde_func.sdc
+.SECONDARY: $(VIEW_CORNERS:%=$(VIEWS_DIR)/model_func_%.sdc)
+$(VIEWS_DIR)/model_func_%.sdc: $(VIEWS_DIR)/rde_func_%.sdc
 	grep -q '^set_driving_cell' $<
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@ || { rm -f $@; exit 1; }
 
-$(VIEWS_DIR)/rde_%.lib: $(VIEW_PNR_DIR)/final.odb $(VIEW_SPEF) $(VIEWS_DIR)/model_func.sdc flow/timing_model.tcl $(VIEWS_TCL) $(VIEW_SEQ)
-	VIEW_CORNER=$* VIEW_MODEL_SDC=$(VIEWS_DIR)/model_func.sdc $(VIEWS_PNR) -log $(VIEWS_DIR)/model_$*.log flow/timing_model.tcl
+$(VIEWS_DIR)/rde_%.lib: $(VIEW_PNR_DIR)/final.odb $(VIEW_SPEF) $(VIEWS_DIR)/model_func_%.sdc flow/timing_model.tcl $(VIEWS_TCL) $(VIEW_SEQ)
+	VIEW_CORNER=$* VIEW_MODEL_SDC=$(VIEWS_DIR)/model_func_$*.sdc $(VIEWS_PNR) -log $(VIEWS_DIR)/model_$*.log flow/timing_model.tcl
 	$(call views_unmatched,$(VIEWS_DIR)/model_$*.log,$@)
 
 # port timing of the flat block and of its Liberty view, for the comparison in views
-$(VIEWS_DIR)/ports_flat_%.txt: $(VIEWS_DIR)/rde.v $(VIEWS_DIR)/rde.spef $(VIEWS_DIR)/model_func.sdc flow/views_ports.tcl $(VIEWS_TCL) $(VIEW_SEQ)
-	VIEW_SIDE=flat VIEW_CORNER=$* VIEW_MODEL_SDC=$(VIEWS_DIR)/model_func.sdc $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/ports_flat_$*.log flow/views_ports.tcl
+$(VIEWS_DIR)/ports_flat_%.txt: $(VIEWS_DIR)/rde.v $(VIEWS_DIR)/rde.spef $(VIEWS_DIR)/model_func_%.sdc flow/views_ports.tcl $(VIEWS_TCL) $(VIEW_SEQ)
+	VIEW_SIDE=flat VIEW_CORNER=$* VIEW_MODEL_SDC=$(VIEWS_DIR)/model_func_$*.sdc $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/ports_flat_$*.log flow/views_ports.tcl
 	$(call views_unmatched,$(VIEWS_DIR)/ports_flat_$*.log,$@)
 
-$(VIEWS_DIR)/ports_model_%.txt: $(VIEWS_DIR)/rde_%.lib $(VIEWS_DIR)/rde.lef $(VIEWS_DIR)/rde.v $(VIEWS_DIR)/model_func.sdc flow/views_ports.tcl $(VIEWS_TCL)
-	VIEW_SIDE=model VIEW_CORNER=$* VIEW_MODEL_SDC=$(VIEWS_DIR)/model_func.sdc $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/ports_model_$*.log flow/views_ports.tcl
+$(VIEWS_DIR)/ports_model_%.txt: $(VIEWS_DIR)/rde_%.lib $(VIEWS_DIR)/rde.lef $(VIEWS_DIR)/rde.v $(VIEWS_DIR)/model_func_%.sdc flow/views_ports.tcl $(VIEWS_TCL)
+	VIEW_SIDE=model VIEW_CORNER=$* VIEW_MODEL_SDC=$(VIEWS_DIR)/model_func_$*.sdc $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/ports_model_$*.log flow/views_ports.tcl
 	$(call views_unmatched,$(VIEWS_DIR)/ports_model_$*.log,$@)
 
 # a fresh session from the hand-off netlist, SPEF and SDC alone, for check-views
-$(VIEWS_DIR)/timing_%.txt $(VIEWS_DIR)/timing_%_endpoints.tsv: $(VIEWS_DIR)/rde.v $(VIEWS_DIR)/rde.spef $(VIEW_MODES:%=$(VIEWS_DIR)/rde_%.sdc) flow/views_timing.tcl $(VIEWS_TCL) $(VIEW_SEQ)
+$(VIEWS_DIR)/timing_%.txt $(VIEWS_DIR)/timing_%_endpoints.tsv: $(VIEWS_DIR)/rde.v $(VIEWS_DIR)/rde.spef $(VIEWS_DIR)/rde_%.sdc flow/views_timing.tcl $(VIEWS_TCL) $(VIEW_SEQ)
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/timing_$*.log flow/views_timing.tcl
 	$(call views_unmatched,$(VIEWS_DIR)/timing_$*.log,$(VIEWS_DIR)/timing_$*.txt)

@@ -9,7 +9,7 @@ read_view_lefs
 read_view_liberty $corner
 read_verilog $views_dir/$design_top.v
 link_design $design_top
-read_sdc $views_dir/${design_top}_$mode.sdc
+read_sdc $views_dir/${design_top}_${mode}_$corner.sdc
 read_spef $views_dir/$design_top.spef
 
 report_parasitic_annotation
