@@ -1,4 +1,4 @@
-.PHONY: picture picture-eco picture-grade
+.PHONY: picture picture-eco picture-grade picture-metal
 
 ECO_DIR ?= build/eco
 
@@ -23,6 +23,23 @@ $(eval $(call routed_picture,$(PNR_DIR)/final.def,doc/images/rde_spares.png))
 $(eval $(call routed_picture,$(PNR_DIR)/final.def,doc/images/rde_spares_small.png,,600))
 $(eval $(call routed_picture,$(ECO_DIR)/final.def,doc/images/rde_eco_spares.png))
 $(eval $(call routed_picture,$(GRADE_DIR)/final.def,doc/images/rde_1ghz_routed.png,$(GRADE_DIR)/13_vt_swap_cells.rpt))
+
+# metal-only revision: the spares that its patch connects and the nets routed again, over the
+# whole die and in a window of 40 x 40 um around spare cluster 13, which the picture grows to
+# hold every such net
+METAL_DIR ?= build/metal_eco
+METAL_PATCH ?= eco/metal/patch.txt
+METAL_WINDOW ?= 111,21,151,61
+METAL_MARKS = -rd patch_file=$(METAL_PATCH) -rd nets_file=$(METAL_DIR)/1_patch.nets
+
+picture-metal: doc/images/rde_metal_eco.png doc/images/rde_metal_eco_detail.png
+
+doc/images/rde_metal_eco.png: $(METAL_DIR)/final.def $(METAL_DIR)/1_patch.nets $(METAL_PATCH) flow/layout_picture.py flow/settings.tcl
+	$(KLAYOUT) -zz -rd def_file=$< -rd picture_file=$@ -rd settings_file=flow/settings.tcl $(METAL_MARKS) -r flow/layout_picture.py
+
+doc/images/rde_metal_eco_detail.png: $(METAL_DIR)/final.def $(METAL_DIR)/1_patch.nets $(METAL_PATCH) flow/layout_picture.py flow/settings.tcl
+	$(KLAYOUT) -zz -rd def_file=$< -rd picture_file=$@ -rd settings_file=flow/settings.tcl $(METAL_MARKS) \
+	  -rd window=$(METAL_WINDOW) -r flow/layout_picture.py
 
 # congestion maps of a level's first global route, from its clock-tree database
 CONGESTION_DIR ?= build/congestion_base
