@@ -32,6 +32,8 @@ FIGURE = re.compile(r"^FIGURE single_pass_latency_cycles (-?\d+)\s*$", re.M)
 LEAF = re.compile(r"^leaf (\d+) (\d+) ([\d.]+) ([\d.]+) (\S+) (\S+) (\S+)$")
 
 SPARE = re.compile(r"^spare_(\d+)_(tie)?(\d+)$")
+# spares that a metal-only patch connects, which count as functional cells (--used-spares)
+USED_SPARES = set()
 TIE = re.compile(r"^TIE(LO|HI)x1_")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
 DECAP = re.compile(r"^DECAPx(\d+)")
@@ -288,12 +290,35 @@ def same_spares_item(report, arguments, layout, layout_error):
         if changes:
             differing.append(f"{cell} {', '.join(changes)}")
     extra = sorted(set(cells) - set(base_cells))
-    rewired = sorted(net for net in set(base_nets) | set(nets) if base_nets.get(net) != nets.get(net))
+    # nets on a used spare's pins, in either layout, are the patch's own
+    patched = {net for table in (base_nets, nets) for net, terminals in table.items()
+               if any(terminal[0] in USED_SPARES for terminal in terminals)}
+    rewired = sorted(net for net in set(base_nets) | set(nets) if base_nets.get(net) != nets.get(net) and net not in patched)
     report.item(not differing and not missing and not extra and not rewired, name, target,
                 f"{len(base_cells) - decaps:,} spare and tie cells and {decaps:,} decap cells in the base, "
                 f"{len(differing):,} differ {differing[:3]}, {len(missing):,} missing {missing[:3]}, "
                 f"{len(extra):,} added {extra[:3]}, {len(base_nets)} spare nets, {len(rewired)} connected "
-                f"otherwise {rewired[:3]}")
+                f"otherwise {rewired[:3]}"
+                + (f", {len(patched)} nets on the {len(USED_SPARES)} used spares left to the patch" if USED_SPARES else ""))
+
+
+def used_spares_item(report, patch, layout, layout_error):
+    name = "spares used by the patch"
+    target = f"every spare that {patch} connects is a spare cell of the layout"
+    try:
+        with open(patch) as handle:
+            lines = [line.split("#", 1)[0].split() for line in handle]
+    except OSError as error:
+        report.skip(name, target, f"cannot read the patch: {error}")
+        return
+    USED_SPARES.update(words[1] for words in lines if len(words) == 4 and words[0] == "connect" and SPARE.match(words[1]))
+    if layout is None:
+        report.skip(name, target, f"cannot read the layout: {layout_error}")
+        return
+    components = layout["design"]["components"]
+    missing = sorted(spare for spare in USED_SPARES if spare not in components)
+    report.item(bool(USED_SPARES) and not missing, name, target,
+                f"{len(USED_SPARES)} spares connected, {len(missing)} not in the layout {missing[:3]}")
 
 
 def same_pin_order_item(report, arguments):
@@ -326,6 +351,8 @@ def cell_items(report, netlist, layout):
     physical = Counter()
     for master, flavour, name in STANDARD_CELL.findall(text):
         kind = class_of(master, name)
+        if name.lstrip("\\") in USED_SPARES:
+            kind = "functional"
         if kind in PHYSICAL:
             physical[kind] += 1
         else:
@@ -475,6 +502,8 @@ def isolation_item(layout, clusters, misnamed):
     connected_outputs = []
     for index, cluster in sorted(clusters.items()):
         for name, component in sorted(cluster["logic"].items()):
+            if name in USED_SPARES:
+                continue
             master = component["master"]
             if master not in lefs:
                 raise Missing(f"no cell view of {master}")
@@ -819,6 +848,8 @@ def main():
                         help="layout whose pins and die this one must keep, for a level built on it")
     parser.add_argument("--same-spares", metavar="DEF",
                         help="layout whose spare, tie and decap cells and spare nets this one must keep")
+    parser.add_argument("--used-spares", metavar="PATCH",
+                        help="patch of a metal-only change: the spares that it connects count as functional cells")
     parser.add_argument("--same-pin-order", metavar="DEF",
                         help="layout whose pin names, layers and order along each edge this one must keep")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
@@ -828,6 +859,8 @@ def main():
     report = Report()
     layout, layout_error = read_layout(arguments)
     floorplan_items(report, arguments, layout, layout_error)
+    if arguments.used_spares:
+        used_spares_item(report, arguments.used_spares, layout, layout_error)
     if arguments.same_pins:
         same_pins_item(report, arguments)
     if arguments.same_spares:
