@@ -190,7 +190,7 @@ Testbench runs are named as in ``tb/``, and layout items by the flow stage or si
      - The +10 ps stands at every level of release 1.3.
        The post-route hold stage lowers the minimum input delay of the west inputs and ``out_ready`` by ``port_hold_margin`` (8 ps) in its own session, so that the port paths are repaired to that much more margin than the others.
        The first trial base with spares then read +9.5 ps at three SRAM write inputs in sign-off, where the flow read +14.9 ps, so the same stage also gives the SRAM clock pins 6 ps more hold uncertainty (``macro_hold_margin``).
-     - the release's hold figures at FF at every level (``runs/21_spares_decap.rst``, ``runs/23_release_1_3.rst``)
+     - the release's hold figures at FF at every level (``runs/21_spares_decap.rst``, ``runs/23_release_1_3.rst``), and the metal-only revision's sign-off hold at FF, which starts from the ECO revision's margin (``runs/25_metal_eco.rst``)
    * - M6
      - The new flip-flop clocked from a gated leaf, or from a leaf that drives port registers, moves their skew or samples on the wrong edges, and a leaf at its sink bound breaks the slew target.
      - minor
@@ -201,7 +201,7 @@ Testbench runs are named as in ``tb/``, and layout items by the flow stage or si
        A scan check that expects every flip-flop but the reset synchronizers on a chain then fails, and the specification's list of unscanned flip-flops is wrong.
      - minor
      - Stitching skips the spare flip-flops, the scan check allows for them, and the specification lists them with the reset synchronizers as the only unscanned flip-flops.
-     - the scan check
+     - the scan check; in the metal-only revision, which stitches its one used spare flip-flop into chain 12 in metal, the scan check with the patch's used spares
    * - M8
      - The 17 cells of a cluster have 36 inputs, so a single tie cell would drive 36 loads, over the fanout limit.
      - minor

@@ -940,4 +940,5 @@ Layout
 The stage ``eco/metal/`` works on the ECO revision's final DEF: it applies the patch, routes the changed nets with every other wire held, repairs antennas by layer changes alone (a diode would be a new cell), and writes the final views.
 Fill, decap and taps are unchanged.
 The masks that differ from the ECO revision's GDS are listed by ``scripts/mask_compare.py``, and a base layer among them fails the stage.
+The change routes 26 nets again (10 new, 12 that gained or moved a pin, and the 4 tie nets of the cluster) and holds the other 60,702, and the masks that differ are M2 to M6 and V1 to V5 (``runs/25_metal_eco.rst``).
 The revision keeps the ECO revision's targets: setup at or above 0 at SS and hold at or above +10 ps at FF in both modes, the 610 and 590 ps link budgets, static drop, clock-pin slew and port-register skew, DRC, LVS, antennas and no signal above M7.

@@ -72,3 +72,21 @@ rde_eco,setup_slack_ns,0.071595
 rde_eco,synth_cells,48058
 rde_eco,timed_endpoints,66872
 rde_eco,wire_length_um,788154
+rde_metal_eco,bench_cycles,37103
+rde_metal_eco,bench_one_pass_rate_pct,100
+rde_metal_eco,bench_pass_rate_pct,99.95
+rde_metal_eco,bench_peak_contexts_in_use,3
+rde_metal_eco,bench_single_pass_latency_cycles,8
+rde_metal_eco,cell_area_um2,9743.84
+rde_metal_eco,core_area_um2,55854.7
+rde_metal_eco,die_area_um2,55854.7
+rde_metal_eco,excepted_endpoints,356
+rde_metal_eco,exceptions,14
+rde_metal_eco,hold_slack_ns,0.010911
+rde_metal_eco,max_delays_ns,1.176
+rde_metal_eco,period_ns,1.176
+rde_metal_eco,power_mw,108.382
+rde_metal_eco,setup_slack_ns,0.071606
+rde_metal_eco,synth_cells,46639
+rde_metal_eco,timed_endpoints,66876
+rde_metal_eco,wire_length_um,788312

@@ -77,6 +77,55 @@ def changed_windows(base_def, level_def, columns, rows, width, height, with_fill
     return changed, windows
 
 
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+
+
+def net_windows(def_file, nets_file, columns, rows, width, height):
+    """Windows that the routing of the listed nets crosses, from the segments of their paths."""
+    with open(nets_file) as handle:
+        wanted = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+    if not wanted:
+        sys.exit(f"{nets_file}: no net")
+    scale = None
+    found = set()
+    windows = set()
+    name = None
+    x = y = None
+    with open(def_file) as handle:
+        section = False
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+            if line.startswith("NETS "):
+                section = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not section:
+                continue
+            words = line.split()
+            if words[:1] == ["-"]:
+                name = words[1] if words[1] in wanted else None
+                if name:
+                    found.add(name)
+            if name is None:
+                continue
+            if re.search(r"\b(ROUTED|NEW)\b", line):
+                x = y = None
+            for point_x, point_y in POINT.findall(line):
+                new_x = x if point_x == "*" else int(point_x) / scale
+                new_y = y if point_y == "*" else int(point_y) / scale
+                start_x, start_y = (new_x, new_y) if x is None else (x, y)
+                for column in range(int(min(start_x, new_x) // (width / columns)), int(max(start_x, new_x) // (width / columns)) + 1):
+                    for row in range(int(min(start_y, new_y) // (height / rows)), int(max(start_y, new_y) // (height / rows)) + 1):
+                        windows.add((min(column, columns - 1), min(row, rows - 1)))
+                x, y = new_x, new_y
+    missing = sorted(wanted - found)
+    if missing or not windows:
+        sys.exit(f"{def_file}: nets without routing or missing: {missing[:5]}")
+    return len(found), windows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
@@ -89,6 +138,8 @@ def main():
                              "the macro rows; may be given again")
     parser.add_argument("--changed", nargs=2, metavar=("BASE_DEF", "DEF"),
                         help="also count the windows that hold a cell changed between two layouts")
+    parser.add_argument("--nets", nargs=2, metavar=("DEF", "NETS"),
+                        help="also count the windows that the routing of the listed nets crosses in a layout")
     parser.add_argument("--with-fill", action="store_true",
                         help="count fill and taps among the changed cells, for layouts whose fill keeps its names")
     parser.add_argument("folders", nargs="+", type=pathlib.Path)
@@ -136,6 +187,13 @@ def main():
             sys.exit(f"no cell changed between {args.changed[0]} and {args.changed[1]}")
         print(f"windows with a changed cell: {len(windows & seen)} of {len(windows)} checked "
               f"({100.0 * len(windows & seen) / len(windows):.1f}%), {changed} cells changed")
+        missing = sorted(windows - seen, key=lambda window: (window[1], window[0]))
+        if missing:
+            print("not checked (column, row from the south): " + " ".join(f"{c},{r}" for c, r in missing))
+    if args.nets:
+        count, windows = net_windows(*args.nets, columns, rows, width, height)
+        print(f"windows crossed by the {count} listed nets: {len(windows & seen)} of {len(windows)} checked "
+              f"({100.0 * len(windows & seen) / len(windows):.1f}%)")
         missing = sorted(windows - seen, key=lambda window: (window[1], window[0]))
         if missing:
             print("not checked (column, row from the south): " + " ".join(f"{c},{r}" for c, r in missing))

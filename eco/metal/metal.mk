@@ -97,7 +97,8 @@ checks-metal: metal
 	test -n "$(ECO_EAST_SPAN)"
 	$(MAKE) checks $(METAL_CHECKS)
 
-# hand-off views, the abstract held to the ECO revision's pins and outline
+# hand-off views, the abstract held to the ECO revision's pins and outline, and the
+# link budgets of the ECO revision held in the written constraints
 VIEWS_METAL = VIEW_PNR_DIR=$(METAL_DIR) VIEWS_DIR=build/views_metal VIEW_FUNC_SDC=$(ECO_SDC) \
   VIEW_SHIFT_SDC=sdc/rde_shift.sdc VIEW_SIGNOFF_DIR=$(METAL_SIGNOFF_DIR)
 
@@ -106,6 +107,8 @@ views-metal: metal
 	$(MAKE) views $(VIEWS_METAL)
 	$(PYTHON) scripts/lef_compare.py --base build/views_eco/rde.lef --level build/views_metal/rde.lef \
 	  | tee build/views_metal/lef_compare.rpt; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/eco_budgets.py --sdc build/views_metal/rde_func_SS.sdc --def $(METAL_DIR)/final.def \
+	  | tee build/views_metal/budgets.rpt; test $${PIPESTATUS[0]} -eq 0
 
 check-views-metal:
 	$(MAKE) check-views $(VIEWS_METAL)
