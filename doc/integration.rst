@@ -19,6 +19,7 @@ The views of each revision are built by make from its routed database into a fol
 ``make views`` builds the base views in ``build/views_base`` from ``build/pnr``, and ``make views-eco`` builds those of the ECO revision in ``build/views_eco`` from ``build/eco``, once the ECO's own rules have brought that database up to date.
 ``make views-grade`` builds those of the speed grade in ``build/views_grade`` from ``build/rde_1ghz``, and fails unless its LEF abstract has the base's outline and every pin of the base's abstract with the same shapes and direction (``scripts/lef_compare.py``).
 ``make views-compact`` builds those of the compact derivative in ``build/views_compact`` from ``build/rde_compact``, and fails unless its abstract has every pin of the base's abstract with the same direction and use, in the same order along each edge, in its own outline (``scripts/lef_compare.py --own-outline``).
+``make views-metal`` builds those of the metal-only revision in ``build/views_metal`` from ``build/metal_eco``, and fails unless its abstract has the ECO revision's outline and pins, or its functional SDC lacks the ECO revision's link budgets (``scripts/eco_budgets.py``).
 The database, the folder and the two project SDC files of a revision are the variables ``VIEW_PNR_DIR``, ``VIEWS_DIR``, ``VIEW_FUNC_SDC`` and ``VIEW_SHIFT_SDC`` of ``flow/views.mk``.
 Every file in the folder is generated, and the runs that built both revisions' views are recorded in ``runs/09_views.rst``.
 
@@ -35,7 +36,7 @@ SDC              ``rde_MODE_CORNER.sdc``              standalone constraints, on
 pin order        ``rde_pins.txt``                     every signal pin with its edge, order, layer and centre
 ===============  ===================================  ============================================================================
 
-``make views`` also checks the form of every view and compares each Liberty view with the flat block, and ``make check-views`` (``make check-views-eco``, ``make check-views-grade``, ``make check-views-compact``) compares the views' own timing with a sign-off run of the same layout.
+``make views`` also checks the form of every view and compares each Liberty view with the flat block, and ``make check-views`` (``make check-views-eco``, ``make check-views-grade``, ``make check-views-compact``, ``make check-views-metal``) compares the views' own timing with a sign-off run of the same layout.
 The speed grade's SDC files are its own, at 1.000 ns, and its Liberty views are timed with them.
 The SRAM macros have typical-only timing views, so every delay in the block's Liberty that passes through a macro is an estimate carrying a 10% derate.
 

@@ -55,4 +55,7 @@ release 1.3, 1 GHz grade    15         sign-off          +18.5   0      +12.5   
 release 1.3, compact        15         sign-off          +85.1   0      +12.6   0         0      9,899        23_release_1_3.rst
 DRC draws, release 1.3      15         DRC alone         \-      \-     \-      \-        0      \-           23_release_1_3.rst
 views by corner, rel. 1.3   15         views             \-      \-     \-      \-        \-     \-           24_views_corners.rst
+metal-only, changed nets    15         GDS               +44.5   0      +14.9   \-        0      9,744        25_metal_eco.rst
+metal-only, level sign-off  15         sign-off          +71.6   0      +10.9   0         0      9,744        25_metal_eco.rst
+DRC draws, metal-only       15         DRC alone         \-      \-     \-      \-        0      \-           25_metal_eco.rst
 ==========================  =========  ================  ======  =====  ======  ========  =====  ===========  ==========================
