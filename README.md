@@ -67,7 +67,7 @@ Release 1.3 is a set of full-mask revisions: the spares and decap change the bas
 The chip's layout is the ECO revision of release 1.3, final DEF SHA-256 `5d81d17069f8570c7fb8cdc0f4fcd0f9ba309c020706bc46f661cdc9802975b0`, and any later metal-only change starts from it; the base's is `2c0f9779...`, the speed grade's `9915cd28...` and the compact derivative's `148d92db...`.
 Releases 1.0 to 1.2 have no spares.
 The spare and decap stages, and each fix that they called for, are recorded in [runs/21_spares_decap.rst](runs/21_spares_decap.rst), and the checks of them in [runs/22_spare_checks.rst](runs/22_spare_checks.rst).
-The commits after 7469574 change the records, documents and pictures and the floorplan check of the placed design, and no layout.
+The commits after 7469574 change no layout of these four levels: they add the records, documents and pictures, the floorplan check of the placed design, the views by corner and the metal-only revision.
 
 Release 1.2 is commit f4d8ca3 ([runs/20_release_1_2.rst](runs/20_release_1_2.rst)), with the compact derivative added, release 1.1 is commit 3717351 ([runs/16_release_1_1.rst](runs/16_release_1_1.rst)), with the speed grade, and release 1.0 is commit 2e5256e ([runs/12_release.rst](runs/12_release.rst)), with the base and the ECO revision, each SIGNOFF OPEN with the mutant score the only open item.
 
