@@ -43,7 +43,8 @@ $(METAL_DIR)/nets.rpt: $(METAL_DIR)/final.def $(METAL_DIR)/1_patch.nets eco/meta
 	  --nets $(METAL_DIR)/1_patch.nets --settings flow/settings.tcl -o $@ || { mv -f $@ $@.failed 2>/dev/null; exit 1; }
 	rm -f $@.failed
 
-$(METAL_DIR)/masks.rpt: $(METAL_DIR)/final.gds scripts/mask_compare.py
+# the start's GDS is merged here when the ECO revision was built without it
+$(METAL_DIR)/masks.rpt: $(METAL_DIR)/final.gds $(METAL_START_DIR)/final.gds scripts/mask_compare.py
 	$(MASK_PYTHON) scripts/mask_compare.py --start $(METAL_START_DIR)/final.gds --final $< --names $(MASK_LAYERS) \
 	  --metal '$(MASK_METAL)' --threads $(METAL_THREADS) -o $@ || { mv -f $@ $@.failed 2>/dev/null; exit 1; }
 	rm -f $@.failed
