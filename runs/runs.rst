@@ -58,4 +58,9 @@ views by corner, rel. 1.3   15         views             \-      \-     \-      
 metal-only, changed nets    15         GDS               +44.5   0      +14.9   \-        0      9,744        25_metal_eco.rst
 metal-only, level sign-off  15         sign-off          +71.6   0      +10.9   0         0      9,744        25_metal_eco.rst
 DRC draws, metal-only       15         DRC alone         \-      \-     \-      \-        0      \-           25_metal_eco.rst
+release 1.4, base           15         sign-off          +108.7  0      +12.5   0         0      9,744        26_release_1_4.rst
+release 1.4, ECO            15         sign-off          +71.6   0      +11.1   0         0      9,744        26_release_1_4.rst
+release 1.4, 1 GHz grade    15         sign-off          +18.5   0      +12.5   0         0      9,744        26_release_1_4.rst
+release 1.4, compact        15         sign-off          +85.1   0      +12.6   0         0      9,899        26_release_1_4.rst
+release 1.4, metal-only     15         sign-off          +71.6   0      +10.9   0         0      9,744        26_release_1_4.rst
 ==========================  =========  ================  ======  =====  ======  ========  =====  ===========  ==========================
