@@ -205,7 +205,7 @@ Metal-only revision
 -------------------
 
 ``rde_metal_eco`` is release 1.3's ECO revision with ``CONTROL.MARK_LIMIT`` added by a change of the metal and via layers alone (doc/spec.rst, "Metal-only revision").
-Its cells, fill, decap, taps, pins, outline and clock tree cells are those of the ECO revision, so its base-layer masks are the ECO revision's and only the masks in ``build/metal_eco/masks.rpt`` are made again.
+Its cells, fill, decap, taps, pins, outline and clock tree cells are those of the ECO revision, so its base-layer masks are the ECO revision's and only the masks in ``build/metal_eco/masks.rpt`` are made again: M2 to M6 and V1 to V5 (release 1.4 run, runs/26_release_1_4.rst); M1, M7 and above and every base layer are the ECO revision's.
 It uses 10 cells of spare cluster 13, and its new flip-flop is one more sink of ``clknet_leaf_59_clk`` and the 487th register of scan chain 12, between ``u_cfg_port.enable`` and ``u_dispatch.access_outstanding``, so that chain holds one more flip-flop and inverts once more than the others.
 Its pins, their order and the LEF abstract are the ECO revision's, and its views are built by ``make views-metal`` into ``build/views_metal``.
 

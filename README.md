@@ -36,6 +36,7 @@ The base, the ECO revision, the speed grade and the compact derivative are byte 
 The metal-only revision's final DEF is `77d9dfa97bfba600b50221592ab9bd33c479a961bcb5736c94acf4f1256e7624`; against the ECO revision only the masks M2 to M6 and V1 to V5 change, and sign-off's frozen check passed its base layers, ports, pins, pin order, outline and clock tree (one added sink, listed).
 The project's checks (scan shift through all 32 chains, the four-state reset check, the targets check) passed at all five levels, and the views of all five matched sign-off within 0.01 ps at every endpoint, which closes release 1.3's miss of that check.
 The chip's layout stays the ECO revision of release 1.3; `rde_metal_eco` is its metal-only revision.
+The commits after bc0cd08 change no layout: they add the release record and README figures, name the masks in the integration notes, and make the metal-only stage's mask comparison name the ECO revision's GDS as an input.
 
 - Metal-only revision `rde_metal_eco` ([runs/25_metal_eco.rst](runs/25_metal_eco.rst)): the RTL and testbench patches in `eco/metal/`, a gate-level patch on spare cluster 13 of release 1.3's ECO revision, proved equal to the patched RTL, and a stage that routes only the 26 changed nets while every other wire is held.
 - Constraint views one corner a session, each naming the reference register that sign-off names at that corner ([runs/24_views_corners.rst](runs/24_views_corners.rst)).
