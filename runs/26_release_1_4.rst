@@ -127,5 +127,5 @@ What stays open
 ---------------
 
 - Mutants at every level (``signoff/pending``).
-- DRC of the metal-only revision: windows (11, 1) and (12, 3), crossed by rerouted nets, were not in any draw (``25_metal_eco.rst``); this run's sign-off draw passed (no marker beyond stock rules), and the windows that it took were not counted again.
+- DRC of the metal-only revision: windows (11, 1) and (12, 3), crossed by rerouted nets, were not in any draw (``25_metal_eco.rst``); this run's sign-off draw passed (no marker beyond stock rules), and the windows that it took were not counted again. After the release, three more draws on the same layout rebuilt in the working folder (final DEF ``77d9dfa9...``; ``signoff run signoff/rde_metal_eco.toml --only drc --seed N`` for N = 11, 12, 13, each into its own folder) passed with no marker beyond stock rules and took 225 windows between them, 10 of the 15 crossed by rerouted nets, but again neither (11, 1) nor (12, 3) (``scripts/drc_windows.py --nets``: not checked 11,1 11,2 11,3 12,3 13,4 of those three draws alone).
 - ``make metal`` in a build folder without the ECO revision's GDS failed at the mask comparison, since the comparison did not name the start's GDS as an input; the release run had built that GDS first. Fixed with this record (``eco/metal/route.mk``: the rule now names it, and ``make metal`` in the working folder then ran through); no layout depends on it.
