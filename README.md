@@ -56,7 +56,7 @@ Figures of the metal-only revision from the release 1.4 run (its sign-off and it
 | Clock | slew under 60 ps at TT; port registers within 58.8 ps (30 ps in the project's check) | 34.8 ps; 15.3 ps; 10.5 ps | 34.8 ps; 15.1 ps; 10.5 ps | sign-off clocks; targets check |
 | Static IR drop | 3% per rail | 1.71% | 1.71% | sign-off ir |
 | Scan | every functional flip-flop on a chain | 32 chains shift, chain 12 of 487 flip-flops with the new register | 32 chains of 486 and 137 | scan check |
-| DRC, LVS | no class beyond a stock block's | 0 markers beyond stock rules in 11 draws (318 of 570 windows, 13 of the 15 crossed by rerouted nets); LVS clean | the same | sign-off drc, lvs; `scripts/drc_windows.py --nets` |
+| DRC, LVS | no class beyond a stock block's | release 1.4 sign-off: 0 markers beyond stock rules, LVS clean; with the earlier draws of the same DEF (runs/25, 11 draws: 318 of 570 windows, 13 of the 15 crossed by rerouted nets) and 3 after the release, none with a marker | the same | sign-off drc, lvs; `scripts/drc_windows.py --nets` (runs/25, runs/26) |
 | Mutants | 85% of 30 (26) | 24 of 30 on the patched sources, open | 25 of 30, open | sign-off mutants |
 
 ## Release 1.3
@@ -136,7 +136,7 @@ Closed:
 - the RTL is frozen at commit 2ea3972 (`KEY_BYTES` = 15, 48,058 synthesized cells), and every level uses it unchanged; the metal-only revision's change is a patch applied to a copy.
 
 Open:
-- DRC of the metal-only revision: the sign-off draw and ten more checked 318 of its 570 windows and 13 of the 15 that its rerouted nets cross; windows (11, 1) and (12, 3) were never drawn ([runs/25_metal_eco.rst](runs/25_metal_eco.rst)).
+- DRC of the metal-only revision: the sign-off draw and ten more ([runs/25_metal_eco.rst](runs/25_metal_eco.rst)) checked 318 of its 570 windows and 13 of the 15 that its rerouted nets cross, and three more draws after release 1.4 (seeds 11 to 13, [runs/26_release_1_4.rst](runs/26_release_1_4.rst)) passed but again missed windows (11, 1) and (12, 3), which stay unchecked; a seeded draw cannot be aimed at a window.
 - mutants of the metal-only revision: 24 of 30 on its patched sources; the sixth survivor (`free[140]` stuck at 1) is of the base's unreachable class (`signoff/pending`).
 - the locked reference model merges two predicted outcomes that differ only in whether the ninth pass finished; the base's traffic never shows it, and only the metal-only revision's patched model keeps them apart ([runs/25_metal_eco.rst](runs/25_metal_eco.rst)).
 - mutants: 25 of 30 caught against 26 at every level. The five survivors lie in logic that no port sequence reaches, argued from the specification in [runs/07_mutants.rst](runs/07_mutants.rst) after three attempts; the action merge stays out of the draw because the mutant flow misplaces its byte store (a fault of the sign-off command, `signoff/rde.toml`), tried again without the entry for release 1.4, with signoff 1.6d unchanged, with the same failure (workload run 2,387 errors with no mutant on).
