@@ -198,11 +198,15 @@ module rde_tb;
   endtask
 
   // clocks
+  // clk_stopped holds clk low from its next falling edge, as a chip's clock gate or a PLL that has not locked does
+  bit clk_stopped = 1'b0;
+
   initial begin : core_clock
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (clk || !clk_stopped)
+        clk = ~clk;
     end
   end
 

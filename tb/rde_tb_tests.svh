@@ -587,6 +587,40 @@
     join
     check_read(CONTROL, 1'b1);
 
+    // a reset with the core clock stopped, and a request raised in the first cfg_clk cycle after it,
+    // before the clock runs again. from the fourth round a core reset is given with the clock stopped
+    // too, as at a power-up whose core clock starts last.
+    drain(10000);
+    for (int round = 0; round < 6; round++) begin
+      clk_stopped = 1'b1;
+      repeat (2)
+        @(posedge cfg_clk);
+      if (round >= 3) begin
+        assert_core_reset();
+        #(1.0 * rng.range(2, 30));
+        rst_n = 1'b1;
+      end
+      cfg_reset_pulse(rng.range(0, 3));
+      fork
+        if (round % 2 == 0)
+          check_read(CONTROL, 1'b1);
+        else
+          check_read(program_address(rng.range(1, 5), rng.range(0, 7)), 1'b1);
+        begin
+          repeat (rng.range(1, 20))
+            @(posedge cfg_clk);
+          #(1.0 * rng.range(0, 9));
+          clk_stopped = 1'b0;
+        end
+      join
+      if (round >= 3) begin
+        set_enable(1'b1);
+        revalidate_entries(1000);
+      end
+      queue_packets(20);
+      drain(2000);
+    end
+
     // staging registers and memories kept
     for (int i = 0; i < 8; i++)
       check_read(STAGE + 16'(i));
