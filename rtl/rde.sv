@@ -30,6 +30,7 @@ module rde
   logic cfg_gate_n;
   logic cfg_reset;
   logic port_reset;
+  logic port_reset_done;
 
   // ingress and pick
   logic enable;
@@ -132,21 +133,24 @@ module rde
     .clk(clk),
     .reset_in_n(rst_n),
     .gate_n(core_gate_n),
-    .reset(reset)
+    .reset(reset),
+    .reset_done()
   );
 
   rde_reset_sync u_cfg_reset (
     .clk(cfg_clk),
     .reset_in_n(cfg_rst_n),
     .gate_n(cfg_gate_n),
-    .reset(cfg_reset)
+    .reset(cfg_reset),
+    .reset_done()
   );
 
   rde_reset_sync u_cfg_reset_core (
     .clk(clk),
     .reset_in_n(cfg_rst_n),
     .gate_n(),
-    .reset(port_reset)
+    .reset(port_reset),
+    .reset_done(port_reset_done)
   );
 
   rde_ingress u_ingress (
@@ -395,6 +399,7 @@ module rde
     .clk(clk),
     .reset(reset),
     .port_reset(port_reset),
+    .port_reset_done(port_reset_done),
     .test_enable(scan_en),
     .enable(enable),
     .stage(stage),

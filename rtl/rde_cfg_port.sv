@@ -13,6 +13,7 @@ module rde_cfg_port
   input  logic clk,
   input  logic reset,
   input  logic port_reset,
+  input  logic port_reset_done,
   input  logic test_enable,
   output logic enable,
   output logic [255:0] stage,
@@ -42,6 +43,7 @@ module rde_cfg_port
   logic [31:0] data_capture;
   logic request_level;
   logic request_start;
+  logic port_open;
   logic held_clk;
   logic held_write;
   logic [15:0] held_address;
@@ -82,8 +84,17 @@ module rde_cfg_port
   end
 
   // request held for the core
-  // a new request waits until the core has dropped its acknowledge
-  assign request_start = !request_level & !acknowledge_register & request_capture & !acknowledge_sync;
+  // a new request waits until the core has dropped its acknowledge, and until
+  // the core side has left the register-port reset: with clk stopped or slow
+  // that side leaves it after this one, and would otherwise see a request that
+  // came after the reset as one from before it
+  rde_sync u_open_sync (
+    .clk(cfg_clk),
+    .data_in(port_reset_done),
+    .data_out(port_open)
+  );
+
+  assign request_start = !request_level & !acknowledge_register & request_capture & !acknowledge_sync & port_open;
 
   rde_clock_gate u_held_gate (
     .clk(cfg_clk),

@@ -2,7 +2,8 @@ module rde_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
   output logic gate_n,
-  output logic reset
+  output logic reset,
+  output logic reset_done
 );
 
   logic first_stage_n;
@@ -30,5 +31,15 @@ module rde_reset_sync (
   // the port gate opens only once the logic has seen its reset, even
   // after a reset pulse that spanned no clock edge
   assign gate_n = release_n & !reset;
+
+  // the gate as a register, cleared with the release stage, for another
+  // clock domain: low from the assertion, even with clk stopped, and high
+  // only once the logic reset that follows it has ended
+  always_ff @(posedge clk or negedge release_n) begin
+    if (!release_n)
+      reset_done <= 1'b0;
+    else
+      reset_done <= !reset;
+  end
 
 endmodule

@@ -47,8 +47,8 @@ reason = "board resets, asserted asynchronously and released through rde_reset_s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_port.request_level", "u_cfg_port.acknowledge_level"]
-reason = "request and acknowledge levels of the register port handshake"
+from = ["u_cfg_port.request_level", "u_cfg_port.acknowledge_level", "u_cfg_reset_core.reset_done"]
+reason = "request and acknowledge levels of the register port handshake, and the core side's end of the register-port reset, which holds back the next request"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,6 +1,6 @@
 --- a/rtl/rde.sv
 +++ b/rtl/rde.sv
-@@ -122,6 +122,8 @@
+@@ -123,6 +123,8 @@
    logic [STATE_BITS-1:0] done_state;
  
    // egress
@@ -9,7 +9,7 @@
    logic credit_return;
    logic departed;
  
-@@ -366,6 +368,10 @@
+@@ -370,6 +372,10 @@
      .done_state(done_state)
    );
  
@@ -20,7 +20,7 @@
    rde_egress u_egress (
      .clk(clk),
      .reset(reset),
-@@ -373,7 +379,7 @@
+@@ -377,7 +383,7 @@
      .test_enable(scan_en),
      .finish_valid(done_valid & done_finish),
      .finish_header(done_header),
@@ -29,8 +29,8 @@
      .out_valid(out_valid),
      .out_ready(out_ready),
      .out_header(out_header),
-@@ -397,6 +403,7 @@
-     .port_reset(port_reset),
+@@ -402,6 +408,7 @@
+     .port_reset_done(port_reset_done),
      .test_enable(scan_en),
      .enable(enable),
 +    .mark_limit(mark_limit),
@@ -39,15 +39,15 @@
      .access_grant(access_grant),
 --- a/rtl/rde_cfg_port.sv
 +++ b/rtl/rde_cfg_port.sv
-@@ -15,6 +15,7 @@
-   input  logic port_reset,
+@@ -16,6 +16,7 @@
+   input  logic port_reset_done,
    input  logic test_enable,
    output logic enable,
 +  output logic mark_limit,
    output logic [255:0] stage,
    output logic access_request,
    input  logic access_grant,
-@@ -177,7 +178,7 @@
+@@ -188,7 +189,7 @@
        register_read = stage[32*stage_index +: 32];
      end else begin
        case (access_address)
@@ -56,7 +56,7 @@
          ADDR_STATUS: register_read = {23'b0, contexts_in_use};
          ADDR_ARRIVALS: register_read = arrivals;
          ADDR_DEPARTURES: register_read = departures;
-@@ -257,10 +258,13 @@
+@@ -268,10 +269,13 @@
  
    // control and counters
    always_ff @(posedge clk) begin
