@@ -487,9 +487,9 @@ The sign-off configuration ``signoff/rde_eco.toml`` holds the same share as a go
 Sign-off of the revision
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-``signoff/rde_eco.toml`` includes the locked limits of the base, names the ECO's layout and constraints, and keeps the base's ports, clock tree, logic, outline and pin order under ``[frozen]``, which starts from ``build/pnr/final.def``.
-Its own port entries carry the 610 ps and 590 ps budgets, but the sign-off command binds the first entry that matches, which is the locked 470 ps one, so its constraint check also passes the base's budgets.
-``scripts/eco_budgets.py`` therefore reads the functional constraints as the timer holds them and fails unless every west input has 610 ps, every east output 590 ps, ``in_ready`` and ``out_ready`` 470 ps, and every minimum 0 ps.
+``signoff/rde_eco.toml`` includes the revision's locked limits (``signoff/rde_eco.limits.toml``: the base's, with 610 ps into ``in_valid``, ``in_header`` and ``in_meta``, 590 ps out of ``out_valid``, ``out_header`` and ``out_meta``, and 470 ps on ``in_ready`` and ``out_ready``), names the ECO's layout and constraints, and keeps the base's ports, clock tree, logic, outline and pin order under ``[frozen]``, which starts from ``build/pnr/final.def``.
+Sign-off's constraint check holds those budgets; the metal-only revision's configuration includes ``signoff/rde_metal_eco.limits.toml``, which has the same.
+``scripts/eco_budgets.py`` reads the functional constraints as the timer holds them and fails unless every west input has 610 ps, every east output 590 ps, ``in_ready`` and ``out_ready`` 470 ps, and every minimum 0 ps; ``make eco`` and ``make views-metal`` run it on the layout's and the views' constraints.
 ``scripts/eco_pins.py`` checks the moved pins against the base, and ``make eco-equiv`` proves the ECO netlist equal to the RTL.
 
 Speed grade

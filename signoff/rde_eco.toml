@@ -1,4 +1,4 @@
-include = "signoff/rde.limits.toml"
+include = "signoff/rde_eco.limits.toml"
 design = "design.json"
 
 [files]
@@ -64,16 +64,6 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 module = "rde_action_merge"
 reason = "tool: the mutant check writes the action-byte store back from Yosys as an 8-bit vector read at a negative base (A[$signed(B) +: 512]), which Verilator 5.046 places at bit 0 instead of at the byte offset, so with no mutant on every run fails on the action bytes"
 
-# budgets after the deparser move
-[[timing.port]]
-name = ["in_valid", "in_header", "in_meta"]
-modes = ["func"]
-input_ns = [0.0, 0.610]
-
-[[timing.port]]
-name = ["out_valid", "out_header", "out_meta"]
-modes = ["func"]
-output_ns = [0.0, 0.590]
 
 # Cell changes against the base: at most 4% of its 55,389 standard cells, fill
 # and taps apart, as scripts/eco_count.py counts them (runs/08_eco.rst).

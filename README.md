@@ -140,7 +140,6 @@ Open:
 - mutants of the metal-only revision: 24 of 30 on its patched sources; the sixth survivor (`free[140]` stuck at 1) is of the base's unreachable class (`signoff/pending`).
 - the locked reference model merges two predicted outcomes that differ only in whether the ninth pass finished; the base's traffic never shows it, and only the metal-only revision's patched model keeps them apart ([runs/25_metal_eco.rst](runs/25_metal_eco.rst)).
 - mutants: 25 of 30 caught against 26 at every level. The five survivors lie in logic that no port sequence reaches, argued from the specification in [runs/07_mutants.rst](runs/07_mutants.rst) after three attempts; the action merge stays out of the draw because the mutant flow misplaces its byte store (a fault of the sign-off command, `signoff/rde.toml`), tried again without the entry for release 1.4, with signoff 1.6d unchanged, with the same failure (workload run 2,387 errors with no mutant on).
-- sign-off's own port entries cannot hold the ECO's 610 and 590 ps budgets, because the locked 470 ps entries match first; the project's check `scripts/eco_budgets.py` holds them instead, and fails on the base constraints.
 - DRC: sign-off checks a fifth of the die's windows a run, by a seeded draw. On the release 1.3 layouts the release run's draw and seven more covered 293 of the ECO revision's 570 windows (51.4%) and 240 of the compact derivative's 459 (52.3%, but only 46 of the 216 over its north macro row), and two draws 169 of the base's, one 114 of the speed grade's, none with a marker beyond stock rules ([runs/23_release_1_3.rst](runs/23_release_1_3.rst)).
 - the decap amount rests on an estimate of its capacitance and of the block's own, and sign-off checks only the static drop.
 - the plan's 256 contexts can never fill through the ports (design review L8), so the allocator and lists are tested to full only by the unit testbenches.
