@@ -172,8 +172,10 @@ A register-port reset alone (``cfg_rst_n``):
 - leaves packet traffic untouched.
 
 The master belongs to the register-port domain, so it must lower ``cfg_req`` while ``cfg_rst_n`` is asserted.
-The core side starts no new access after a register-port reset until it has seen ``cfg_req`` low, because the ``clk`` side may leave that reset before the ``cfg_clk`` side.
-A request held high through the reset is therefore not served until ``cfg_req`` has been low, and the next request after the reset is served once.
+Each side of the handshake leaves a register-port reset on its own clock, in either order.
+The core side starts no new access after the reset until it has seen ``cfg_req`` low, for the order in which the ``clk`` side leaves first.
+The ``cfg_clk`` side passes no request to the core after the reset until the ``clk`` side has left it too, for the other order, which needs ``clk`` to run: a request raised with ``clk`` stopped or slow waits for it, whatever either clock's power-up contents.
+A request held high through the reset is therefore not served until ``cfg_req`` has been low, and the next request after the reset is served once, once ``clk`` runs.
 
 After either reset ends, the first access or transfer may come in the first cycle.
 

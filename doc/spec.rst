@@ -299,6 +299,7 @@ The logic reset asserts on the second edge after the input falls and releases on
 The port gate is the release stage ANDed with NOT the logic reset.
 It falls at once and opens at the edge at which the logic reset releases, so a port never opens before the logic behind it has been reset.
 This also holds after a reset pulse with no rising clock edge inside it, or one given while the clock is stopped, for which the release stage alone would open the port one cycle before the logic reset acts.
+The synchronizer also gives the gate as a register, ``reset_done``, cleared asynchronously with the release stage and set on the edge after the logic reset releases, so that another clock domain sees a level that falls at once, with the clock stopped too, and rises only after this domain's logic has been reset.
 The asynchronous signal thus reaches only the port gates, and never an SRAM enable or a register's data part-way through a cycle.
 The kit has no scan flip-flop with an asynchronous reset, which is a second reason for synchronous resets.
 
@@ -313,10 +314,13 @@ Synchronizer input          Clock        Reset used by
 A core reset alone drops every packet in the ingress, the pipeline and the egress, and clears CONTROL, the counters, the lists, the allocator and the table valid bits.
 It keeps the program and table SRAM contents, the staging registers and the core side of the handshake.
 A register-port reset alone drops the ``cfg_clk`` side of the handshake and resets the core side through its own synchronizer.
+The two copies leave the reset in either order.
+Where the ``clk`` copy leaves first, a request level from before the reset can still be up, so the core side serves nothing until it has seen the level low once.
+Where the ``cfg_clk`` copy leaves first, as with ``clk`` stopped or slow, the ``cfg_clk`` side raises no request level until ``reset_done`` of the ``clk`` copy, through ``rde_sync``, is high, so no request reaches the core before its side has been reset.
 An access that has already taken its slot completes without an acknowledge, and packet traffic goes on.
 Neither link accepts a transfer while the logic behind it is in reset.
 
-The crossings between ``clk`` and ``cfg_clk`` are the request and acknowledge levels, each through ``rde_sync``, and the held address, data and read data.
+The crossings between ``clk`` and ``cfg_clk`` are the request and acknowledge levels and the ``clk`` copy's ``reset_done``, each through ``rde_sync``, and the held address, data and read data.
 Every crossing path, and the assertion path of each reset, is bounded by a maximum delay of 1.176 ns, and none has a hold check.
 
 Test
