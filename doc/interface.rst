@@ -41,9 +41,11 @@ Both links transfer a word on a rising edge of ``clk`` at which valid and ready 
 A header vector holds 64 bytes, and byte ``n`` is ``header[8n+7:8n]``.
 
 ``in_ready`` may depend only on registers.
+Only a transfer counts, so the parser may lower ``in_valid``, or change ``in_header`` and ``in_meta``, at an edge without one.
 The engine keeps ``in_ready`` low after a core reset until ``CONTROL.ENABLE`` is set, and while it is clear.
 ``out_valid`` stays high, with ``out_header`` and ``out_meta`` unchanged, until the transfer.
 The engine raises ``out_valid`` whatever the level of ``out_ready``, so a sink may wait for ``out_valid`` before it raises ``out_ready``.
+A stalled deparser holds back at most 10 finished headers (the egress places), and the ingress then takes up to 3 more arrivals before ``in_ready`` falls.
 
 Headers leave in the order in which their last pass completes.
 ``out_meta`` is the ``in_meta`` that arrived with the header, unchanged.
@@ -62,7 +64,7 @@ The first pass of a packet runs the program at ``in_meta[5:0]``.
 A pass runs as follows:
 
 1. The program word at the packet's program counter is read (format below).
-2. The key is formed from the header: key byte ``k`` is header byte ``SELECT[k]`` for ``k`` below ``KEY_BYTES``, and 0 for the others up to 15.
+2. The key is formed from the header: key byte ``k`` is header byte ``SELECT[k]`` for ``k`` below ``KEY_BYTES``, and 0 for the others up to 15. Key byte ``k`` is key bits ``8k+7:8k``, so STAGE0 bits 7:0 hold key byte 0 of a table entry.
 3. Each of the four ways computes its index from the key and the seed (below), and reads the entry at that index.
 4. A way hits when its entry is valid and its 128-bit key equals the lookup key. When several ways hit, the lowest-numbered way wins.
 5. On a hit, for each action byte ``j`` (0 to 3) whose enable is set, header byte ``OFFSET[j]`` becomes byte ``j`` of the winning entry's action data. When two enabled action bytes name the same offset, the higher-numbered one wins. On a miss the header is unchanged.
@@ -133,10 +135,13 @@ Address        Name        Access  Contents
 0x2000-0x3FFF  TABLE       RW      address bits 12:11 way, bits 10:3 index, bits 2:0 field
 =============  ==========  ======  ==============================================================================
 
+STATUS bits 31:9 read 0.
+PASS_LIMIT counts a header when it joins the egress queue, so while the deparser stalls it may lead the flagged headers sent by up to the 10 egress places.
+
 A read of PROGRAM returns bits ``32w+31:32w`` of the program word.
 A write to any address of a program word replaces the whole word with STAGE7 to STAGE0 (STAGE0 in bits 31:0), and ``cfg_wdata`` is ignored.
 
-A read of TABLE returns field 0 to 3 as key bits ``32f+31:32f``, field 4 as the action data and field 5 as the valid bit in bit 0. Fields 6 and 7 read 0.
+A read of TABLE returns field 0 to 3 as key bits ``32f+31:32f``, field 4 as the action data and field 5 as the valid bit in bit 0, with bits 31:1 reading 0. Fields 6 and 7 read 0.
 A write to any address of a table entry replaces the whole entry: the key with STAGE3 to STAGE0, the action data with STAGE4, and the valid bit with ``cfg_wdata[0]``.
 
 Software therefore stages a program word in eight writes, or a key and its action data in five, and then commits it with one write.
@@ -146,6 +151,7 @@ Order
 ^^^^^
 
 A program or table access takes one issue slot, in place of a pass, and acts on its memory at the point where a pass would read it.
+It takes the slot between one ``cfg_clk`` cycle plus 4 ``clk`` cycles and two ``cfg_clk`` cycles plus 6 ``clk`` cycles after ``cfg_req`` rises, whatever the traffic: the pick that ends at the fifth ``clk`` edge after the second ``cfg_clk`` edge that samples ``cfg_req`` high, or the sixth where the synchronizer takes an extra edge.
 A pass issued before the access sees the old word, valid bit and action data, and a pass issued after it sees the new ones.
 Accesses to CONTROL, STATUS, the counters and the staging registers take no slot.
 A register-port access is issued ahead of any waiting pass.
@@ -162,6 +168,7 @@ A core reset alone (``rst_n``):
 - keeps the program and table memory contents and the staging registers;
 - keeps the register port's handshake: an access already acknowledged is not served again, and a request not yet served when the reset comes is served after it ends, using the staging registers as they were.
   A program or table access whose slot was issued but that had not yet acted on its memory counts as not served.
+  A CONTROL or table write that acted before the reset counts as served and is acknowledged after it, and the reset clears what it set (ENABLE, a valid bit), as it does for any earlier write.
 
 A table entry written before a core reset is therefore invalid after it, with its key and action data still readable, and a table write served after the reset sets the valid bit from its ``cfg_wdata[0]``.
 

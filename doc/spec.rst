@@ -152,7 +152,7 @@ Egress queue and credits
 
 A finished packet enters the egress queue, whose head is the east port register.
 The pipeline has no stall after the pick, so every pass that may finish must have a place at the egress before it issues.
-The dispatcher keeps one credit per egress place, a pass issues only with a credit, and a pass that parks returns its credit at once.
+The dispatcher keeps one credit per egress place, a pass issues only with a credit, and a pass that parks returns its credit at once: the merge decides at edge 7, so the pick that ends at edge 8 can use the returned credit.
 A credit is returned when its packet is transferred at the east pins.
 
 The credit loop is counted on the pipeline table below, with ``out_ready`` held high:
@@ -300,7 +300,9 @@ The port gate is the release stage ANDed with NOT the logic reset.
 It falls at once and opens at the edge at which the logic reset releases, so a port never opens before the logic behind it has been reset.
 This also holds after a reset pulse with no rising clock edge inside it, or one given while the clock is stopped, for which the release stage alone would open the port one cycle before the logic reset acts.
 The synchronizer also gives the gate as a register, ``reset_done``, cleared asynchronously with the release stage and set on the edge after the logic reset releases, so that another clock domain sees a level that falls at once, with the clock stopped too, and rises only after this domain's logic has been reset.
-The asynchronous signal thus reaches only the port gates, and never an SRAM enable or a register's data part-way through a cycle.
+The asynchronous signal thus reaches the port gates and ``reset_done``, and never an SRAM enable.
+The gated ``in_ready`` and ``out_valid`` are also sampled by one register each in the ingress and the egress (``ready_capture``, ``sent_shadow``), so the asynchronous fall reaches their data inputs part-way through a cycle.
+Everything those two registers feed is cleared by the logic reset two edges later, and nothing that a reset keeps depends on them.
 The kit has no scan flip-flop with an asynchronous reset, which is a second reason for synchronous resets.
 
 ==========================  ===========  ==============================================
