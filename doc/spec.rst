@@ -310,7 +310,7 @@ Synchronizer input          Clock        Reset used by
 ==========================  ===========  ==============================================
 ``rst_n``                   ``clk``      core logic, ``in_ready`` and ``out_valid`` gates
 ``cfg_rst_n``               ``cfg_clk``  register-port logic, ``cfg_ack`` gate
-``cfg_rst_n``               ``clk``      core side of the handshake
+``cfg_rst_n``               ``clk``      core side of the handshake, ``reset_done``
 ==========================  ===========  ==============================================
 
 A core reset alone drops every packet in the ingress, the pipeline and the egress, and clears CONTROL, the counters, the lists, the allocator and the table valid bits.
