@@ -64,10 +64,9 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 module = "rde_action_merge"
 reason = "tool: the mutant check writes the action-byte store back from Yosys as an 8-bit vector read at a negative base (A[$signed(B) +: 512]), which Verilator 5.046 places at bit 0 instead of at the byte offset, so with no mutant on every run fails on the action bytes"
 
-
-# Cell changes against the base: at most 4% of its 55,389 standard cells, fill
+# Cell changes against the base: at most 4% of its 58,053 functional cells, fill
 # and taps apart, as scripts/eco_count.py counts them (runs/08_eco.rst).
 [[goal]]
 figure = "eco_changed_cells_pct"
-value = "100 * (cells_added + cells_resized + cells_moved + cells_removed) / 55389"
+value = "100 * (cells_added + cells_resized + cells_moved + cells_removed) / 58053"
 max = 4

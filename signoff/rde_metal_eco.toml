@@ -64,4 +64,3 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 [[mutants.keep]]
 module = "rde_action_merge"
 reason = "tool: the mutant check writes the action-byte store back from Yosys as an 8-bit vector read at a negative base (A[$signed(B) +: 512]), which Verilator 5.046 places at bit 0 instead of at the byte offset, so with no mutant on every run fails on the action bytes"
-

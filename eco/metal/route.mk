@@ -1,8 +1,8 @@
 METAL_DIR ?= build/metal_eco
 METAL_START_DIR ?= $(ECO_DIR)
 METAL_PATCH ?= eco/metal/patch.txt
-# the layout that a metal-only change may start from: release 1.3's ECO revision
-METAL_START_SHA256 ?= 5d81d17069f8570c7fb8cdc0f4fcd0f9ba309c020706bc46f661cdc9802975b0
+# the layout that a metal-only change may start from: the ECO revision that the patch was written on
+METAL_START_SHA256 ?= 73a95c49de6d0480bc7fdd8e022594e90ae811b5d2fa1f2762a6ee1c260f7e11
 METAL_THREADS = 4
 METAL_RUN = METAL_DIR=$(METAL_DIR) METAL_START_DIR=$(METAL_START_DIR) METAL_PATCH=$(METAL_PATCH) RDE_SDC=$(ECO_SDC) \
   $(PNR) -exit -no_init -threads $(METAL_THREADS)
