@@ -907,32 +907,32 @@ Gate-level patch
 
 No tool computes a functional patch from the RTL, so the gate-level change is written by hand against the ECO revision's netlist in ``eco/metal/patch.txt``, one ``net`` or ``connect`` line each, and proved before any layout work.
 ``make metal-netlist-equiv`` applies it to the ECO revision's netlist (``eco/metal/patch_netlist.py``) and proves that netlist equal to the patched RTL.
-Its cells are those of spare cluster 13 (centre at about 131, 41 um), 9 um from ``u_cfg_port.enable`` and 5 um from ``u_action_merge.done_pass_limit``.
+Its cells are those of spare cluster 13 (centre at about 132, 41 um), 10 um from ``u_cfg_port.enable`` and 7 um from ``u_action_merge.done_pass_limit``.
 The nets that it reads are the enable register's own write decode and the nets of the read path, found by tracing the netlist from the registers that keep their names.
 
 ==================  ===========  =============================================  ===========================================
 Spare               Cell         Function                                       Reads
 ==================  ===========  =============================================  ===========================================
-``spare_13_16``     ``SDFHx1``   ``mark_limit``, its output inverted (QN)       ``mark_limit_next``, clock ``clknet_leaf_59_clk``
+``spare_13_16``     ``SDFHx1``   ``mark_limit``, its output inverted (QN)       ``mark_limit_next``, clock ``clknet_leaf_61_clk``
 ``spare_13_0``      ``INVx2``    ``mark_limit``                                 QN of ``spare_13_16``
-``spare_13_8``      ``AND2x2``   write of bit 1                                 write decode ``_045829_``, ``access_data[1]`` (``_024228_``)
-``spare_13_10``     ``AO21x1``   hold or write                                  write decode inverted ``_045827_``, ``mark_limit``, write of bit 1
-``spare_13_11``     ``OA21x2``   core reset clears                              hold or write (both A inputs), not reset (``net3980``)
-``spare_13_3``      ``NAND2x1``  read of CONTROL with the mark set, inverted    served read ``_024583_``, ``mark_limit``
-``spare_13_6``      ``NOR2x1``   read of CONTROL with the mark set              the NAND, address other than CONTROL ``_024595_``
-``spare_13_9``      ``OR2x2``    new ``D`` of ``u_cfg_port.read_data[1]``       old ``D`` (``_024642_``), the NOR
+``spare_13_8``      ``AND2x2``   write of bit 1                                 write decode ``_044741_``, ``access_data[1]`` (``_023956_``)
+``spare_13_10``     ``AO21x1``   hold or write                                  write decode inverted ``_044739_``, ``mark_limit``, write of bit 1
+``spare_13_11``     ``OA21x2``   core reset clears                              hold or write (both A inputs), not reset (``net2821``)
+``spare_13_3``      ``NAND2x1``  read of CONTROL with the mark set, inverted    served read ``_024338_``, ``mark_limit``
+``spare_13_6``      ``NOR2x1``   read of CONTROL with the mark set              the NAND, address other than CONTROL ``_024324_``
+``spare_13_9``      ``OR2x2``    new ``D`` of ``u_cfg_port.read_data[1]``       old ``D`` (``_024370_``), the NOR
 ``spare_13_1``      ``INVx2``    ``done_pass_limit``                            QN of ``u_action_merge.done_pass_limit``
-``spare_13_12``     ``AO22x1``   meta bit 31 into the egress                    ``mark_limit``, the flag, QN of ``spare_13_16``, ``done_meta[31]`` (``_020522_``)
+``spare_13_12``     ``AO22x1``   meta bit 31 into the egress                    ``mark_limit``, the flag, QN of ``spare_13_16``, ``done_meta[31]`` (``_020531_``)
 ==================  ===========  =============================================  ===========================================
 
-Two existing pins move to new nets: ``D`` of ``u_cfg_port.read_data[1]`` to the OR, and the input of ``rebuffer4690`` to the AO22.
-``rebuffer4690`` drives exactly the nine egress slots' meta bit 31 and the bypass into ``out_meta``, while ``done_meta[31]`` itself also feeds the context store's park register, which must keep the bit of a header that goes round for another pass.
+Eleven existing pins move to new nets: ``D`` of ``u_cfg_port.read_data[1]`` to the OR, and the ``D`` pins of the nine egress slots' meta bit 31 and the ``A1`` pin of the bypass into ``out_meta`` (``_052048_``) to the AO22.
+``done_meta[31]`` keeps its other load, the context store's park register, which must keep the bit of a header that goes round for another pass.
 The old driver of the read data bit keeps its load, the OR, and no functional cell is left without a load.
 
 Clock and scan
 ^^^^^^^^^^^^^^
 
-The new flip-flop's clock pin leaves its tie net for ``clknet_leaf_59_clk``, the ungated leaf of ``u_cfg_port.enable``, ``u_action_merge.done_pass_limit`` and 12 other core registers, none of them a port register, driven by a ``BUFx4`` (LVT).
+The new flip-flop's clock pin leaves its tie net for ``clknet_leaf_61_clk``, the ungated leaf of ``u_cfg_port.enable``, ``u_action_merge.done_pass_limit`` and 12 other core registers, none of them a port register, driven by a ``BUFx4`` (LVT).
 The leaf grows from 14 to 15 sinks, within the 48 of the leaf bound, and no clock cell changes, so its slew and the skew of the port registers are checked again by sign-off and the targets check rather than expected to move.
 It is the one sink added to the tree, listed as an exception of the sign-off's frozen clock tree.
 
