@@ -1,5 +1,5 @@
-# unit testbenches of the pick, the allocator and the ready lists
-UNITS = age_pick context_alloc ready_lists
+# unit testbenches of the pick, the allocator and the ready lists, and the register port's resets on the whole block
+UNITS = age_pick context_alloc ready_lists register_reset
 UNIT_DIR ?= build/unit
 UNIT_RTL ?= rtl
 UNIT_SECONDS ?= 120
@@ -8,6 +8,7 @@ unit_sources_age_pick = $(UNIT_RTL)/rde_age_pick.sv
 unit_sources_context_alloc = $(UNIT_RTL)/rde_context_alloc.sv
 unit_sources_ready_lists = $(UNIT_RTL)/rde_pkg.sv $(UNIT_RTL)/rde_ready_lists.sv $(UNIT_RTL)/rde_regfile_128x64.sv \
   models/fakeregfile_128x64.sv
+unit_sources_register_reset = $(wildcard models/*.sv) $(addprefix $(UNIT_RTL)/,$(notdir $(RTL_FILES)))
 
 .PHONY: unit $(addprefix unit-,$(UNITS))
 unit: $(addprefix unit-,$(UNITS))
