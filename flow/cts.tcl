@@ -68,10 +68,10 @@ if {$most > $macro_clock_reach} {
   error "clock tree: a leaf buffer stands $most um from its SRAM clock pin"
 }
 
-# A leaf net over clock_leaf_max_sinks or clock_leaf_max_span first gets its
+# A leaf net over clock_leaf_max_sinks or clock_leaf_fit_span first gets its
 # driver at its sinks' centre, and if still over is split at the median of its
 # longer side. The tree builder's leaves can end a little over the bounds once
-# legalized.
+# legalized, and it may leave a single sink far from its buffer.
 proc centre {items} {
   set x 0.0
   set y 0.0
@@ -139,8 +139,8 @@ proc new_leaf {master input name sinks} {
 }
 
 proc over_bounds {driver sinks} {
-  global clock_leaf_max_sinks clock_leaf_max_span
-  expr {[llength $sinks] > $clock_leaf_max_sinks || [half_perimeter [concat $driver $sinks]] > $clock_leaf_max_span}
+  global clock_leaf_max_sinks clock_leaf_fit_span
+  expr {[llength $sinks] > $clock_leaf_max_sinks || [half_perimeter [concat $driver $sinks]] > $clock_leaf_fit_span}
 }
 
 proc fit_leaf {net} {
@@ -154,13 +154,13 @@ proc fit_leaf {net} {
       lappend sinks $iterm
     }
   }
-  if {[llength $sinks] < 2 || ![over_bounds $driver $sinks]} {
+  if {[llength $sinks] < 1 || ![over_bounds $driver $sinks]} {
     return 0
   }
   set cell [$driver getInst]
   set gate [string match ICG* [[$cell getMaster] getName]]
   place_at $cell [centre $sinks]
-  if {![over_bounds $driver $sinks]} {
+  if {[llength $sinks] < 2 || ![over_bounds $driver $sinks]} {
     return 1
   }
 

@@ -110,6 +110,8 @@ set clock_max_slew 50
 # leaf nets: sinks, and half-perimeter in um of the box of the driver and its sinks
 set clock_leaf_max_sinks 48
 set clock_leaf_max_span 30.0
+# the span that the tree stage fits a leaf to, below the bound where later stages move sinks
+set clock_leaf_fit_span $clock_leaf_max_span
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_clock_reach 20.0
 # inputs held by case analysis or bounded by a delay limit, so no port budget counts from a register there

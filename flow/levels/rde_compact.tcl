@@ -49,3 +49,6 @@ set pin_spine_clearance 0.4
 
 # pins: the south pins keep the base's order and layers
 set south_pin_order flow/levels/rde_south_pins.txt
+
+# clock leaves: the dense rows move sinks after the tree, a 2-sink leaf from 29.3 to 30.0 um
+set clock_leaf_fit_span 29.0
