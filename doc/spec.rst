@@ -331,7 +331,7 @@ Test
 Scan flip-flops are swapped in after the floorplan and stitched by location after the first global placement, into 32 chains.
 After the clock tree is built, each chain is re-ordered by clock leaf net, with the same flip-flops and the same ends, so that fewer chain hops cross between leaves and need hold buffers.
 Chains 0 to 30 hold the ``clk`` domain, balanced to within one flip-flop, and chain 31 holds the ``cfg_clk`` domain.
-With the 15,209 flip-flops of the synthesized netlist, a core chain is 486 long, which shifts in 4.9 us at 100 MHz.
+With the 15,212 flip-flops of the synthesized netlist, a core chain is 486 long, which shifts in 4.9 us at 100 MHz.
 No chain ends on a synchronizer's first stage.
 The reset synchronizers and the spare flip-flops, one in each spare cluster with its inputs tied low, are the only unscanned flip-flops.
 The kit's scan flip-flop has only an inverted output, so the chains invert, and a shift test must expect it.
@@ -887,7 +887,7 @@ Metal-only revision
 -------------------
 
 The revision ``rde_metal_eco`` adds ``CONTROL.MARK_LIMIT`` (doc/interface.rst, "Metal-only revision"), so that the deparser can drop the headers that leave at the pass limit, which it cannot tell from finished ones.
-It is made on the layout that the chip holds, the ECO revision of release 1.3 (final DEF SHA-256 ``5d81d170...``), by a change of the metal and via layers alone: spare cells are joined by new wires, and every cell keeps its master, place and orientation.
+It is made on the layout that the chip holds, the ECO revision of release 1.5 (final DEF SHA-256 ``73a95c49...``), by a change of the metal and via layers alone: spare cells are joined by new wires, and every cell keeps its master, place and orientation.
 The base, the ECO revision, the speed grade and the compact derivative are not changed by it.
 
 Logic change
@@ -946,5 +946,5 @@ Layout
 The stage ``eco/metal/`` works on the ECO revision's final DEF: it applies the patch, routes the changed nets with every other wire held, repairs antennas by layer changes alone (a diode would be a new cell), and writes the final views.
 Fill, decap and taps are unchanged.
 The masks that differ from the ECO revision's GDS are listed by ``scripts/mask_compare.py``, and a base layer among them fails the stage.
-The change routes 26 nets again (10 new, 12 that gained or moved a pin, and the 4 tie nets of the cluster) and holds the other 60,702, and the masks that differ are M2 to M6 and V1 to V5 (``runs/25_metal_eco.rst``).
+The change routes 26 nets again (10 new, 12 that gained or moved a pin, and the 4 tie nets of the cluster) and holds the other 61,076, and the masks that differ are M2 to M7 and V1 to V6 (``runs/27_register_port_reset.rst``).
 The revision keeps the ECO revision's targets: setup at or above 0 at SS and hold at or above +10 ps at FF in both modes, the 610 and 590 ps link budgets, static drop, clock-pin slew and port-register skew, DRC, LVS, antennas and no signal above M7.
