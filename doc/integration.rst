@@ -45,22 +45,21 @@ Clock insertion delay
 
 The port budgets count from the mean clock arrival at the block's registers, so the chip must balance its clock pins to the block's mean insertion delay.
 It is measured from the ``clk`` and ``cfg_clk`` pins to the register clock pins, midway between early and late arrival under the 5% derate, with SRAMs and clock gates left out.
-The figures below come from the views of release 1.3, built on the sign-off extraction (``VIEW_EXTRACT=1``, see Parasitics) in the run of ``runs/23_release_1_3.rst`` (``rde_func_CORNER_clocks.txt`` of each level's views).
+The figures below come from the views of release 1.5, built on the sign-off extraction (``VIEW_EXTRACT=1``, see Parasitics) in the runs of ``runs/28_release_1_5.rst`` (``rde_func_CORNER_clocks.txt`` of each level's views).
 
 =============  ======  ===========  ===========  =============  ===============
 Clock          Corner  Base (ps)    ECO (ps)     1 GHz (ps)     Compact (ps)
 =============  ======  ===========  ===========  =============  ===============
-``clk``        SS      262.1        262.2        262.1          272.5
-``clk``        TT      193.0        193.0        193.0          199.1
-``clk``        FF      154.7        154.7        154.7          159.0
-``cfg_clk``    SS      106.3        106.3        106.3          106.7
-``cfg_clk``    TT      77.2         77.2         77.2           77.1
-``cfg_clk``    FF      61.1         61.1         61.1           61.0
+``clk``        SS      293.2        293.2        293.2          272.3
+``clk``        TT      221.7        221.7        221.7          201.0
+``clk``        FF      181.7        181.7        181.7          162.4
+``cfg_clk``    SS      113.5        113.5        113.5          73.6
+``cfg_clk``    TT      82.6         82.6         82.6           53.2
+``cfg_clk``    FF      65.4         65.4         65.4           42.2
 =============  ======  ===========  ===========  =============  ===============
 
 The ECO revision and the speed grade keep the base's clock tree, so their insertion delays are the base's within 0.1 ps.
-The compact derivative has a tree of its own, whose ``clk`` insertion is 10 ps longer at SS than the base's, so a chip that takes it in place of the base must balance its clock pin to the derivative's figure.
-Release 1.3's trees are 13 ps (base) longer and 5 ps (compact) shorter at SS than release 1.2's (248.9 and 277.9 ps), since the tree builder now forms smaller leaf clusters.
+The compact derivative has a tree of its own, whose ``clk`` insertion is 21 ps shorter at SS than the base's, so a chip that takes it in place of the base must balance its clock pin to the derivative's figure.
 
 Constraints
 ~~~~~~~~~~~
@@ -173,16 +172,17 @@ The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 straps, which the 
 The block's static IR drop is held to 3% of the supply on each rail, measured from its own supply pins to every cell and macro pin at the typical corner (21 mV at 0.7 V).
 The chip grid's drop up to those pins adds to it, so the chip must hold its own drop at this block to its total limit less 3%.
 The SRAMs are counted at full rate, 40.4 mW in all.
-On the testbench's workload run at 850 MHz, sign-off gives the block 108.4 mW in both revisions of release 1.3, 91.7 mW of it in the macros as their Liberty and the assumed full-rate figures state, so the figure is an estimate (``runs/23_release_1_3.rst``).
-The speed grade is held to the same 3% with the SRAM powers scaled to 1 GHz (47.5 mW in all), and on the same workload at 1 GHz sign-off gives it 125.9 mW, 107.4 mW of it in the macros, with a static drop of 2.00% on the worst rail (``runs/23_release_1_3.rst``).
-Its leakage is 2.59 mW at TT, nearly all of it the macros' typical figure; in release 1.1 its 292 cells of faster flavours added 0.57 uW to the standard cells' 11.9 uW (``runs/14_grade_closure.rst``), and release 1.3 swaps 393.
-The compact derivative is held to the same 3% with the base's SRAM powers, and on the workload at 850 MHz sign-off gives it 108.3 mW, with a static drop of 1.19% on the worst rail, less than the base's because its cells lie nearer the supply pins (``runs/23_release_1_3.rst``).
+On the testbench's workload run at 850 MHz, sign-off gives the block 108.2 mW in both revisions of release 1.5, 91.7 mW of it in the macros as their Liberty and the assumed full-rate figures state, so the figure is an estimate (``runs/28_release_1_5.rst``).
+The speed grade is held to the same 3% with the SRAM powers scaled to 1 GHz (47.5 mW in all), and on the same workload at 1 GHz sign-off gives it 125.6 mW, 107.4 mW of it in the macros, with a static drop of 1.99% on the worst rail (``runs/28_release_1_5.rst``).
+Its leakage is 2.59 mW at TT, nearly all of it the macros' typical figure; in release 1.1 its 292 cells of faster flavours added 0.57 uW to the standard cells' 11.9 uW (``runs/14_grade_closure.rst``), and release 1.5 swaps 451.
+The compact derivative is held to the same 3% with the base's SRAM powers, and on the workload at 850 MHz sign-off gives it 108.2 mW, with a static drop of 1.19% on the worst rail, less than the base's because its cells lie nearer the supply pins (``runs/28_release_1_5.rst``).
 
 Spare cells and decap
 ---------------------
 
-From release 1.3 every level carries spare cells and decap, and every layer of every level changed, so release 1.3 is a set of full-mask revisions.
-The chip takes release 1.3's ECO revision as the layout that it tapes out, and any later metal-only change starts from that revision's final DEF, whose SHA-256 the README gives.
+From release 1.3 every level carries spare cells and decap.
+Release 1.5 lays every level out again from the RTL with the register-port reset mended, so every layer of every level changes and release 1.5 is a set of full-mask revisions.
+The chip takes release 1.5's ECO revision as the layout that it tapes out, and any later metal-only change starts from that revision's final DEF, whose SHA-256 the README gives.
 Releases 1.0 to 1.2 have no spares, so no metal-only change can be made against them.
 
 Each level has clusters of 17 spare cells on a cover of its rows, so that every register lies within 25 um of a cluster's centre.
@@ -204,9 +204,9 @@ Sign-off checks only the static drop, so the dynamic drop at this block rests on
 Metal-only revision
 -------------------
 
-``rde_metal_eco`` is release 1.3's ECO revision with ``CONTROL.MARK_LIMIT`` added by a change of the metal and via layers alone (doc/spec.rst, "Metal-only revision").
-Its cells, fill, decap, taps, pins, outline and clock tree cells are those of the ECO revision, so its base-layer masks are the ECO revision's and only the masks in ``build/metal_eco/masks.rpt`` are made again: M2 to M6 and V1 to V5 (release 1.4 run, runs/26_release_1_4.rst); M1, M7 and above and every base layer are the ECO revision's.
-It uses 10 cells of spare cluster 13, and its new flip-flop is one more sink of ``clknet_leaf_59_clk`` and the 487th register of scan chain 12, between ``u_cfg_port.enable`` and ``u_dispatch.access_outstanding``, so that chain holds one more flip-flop and inverts once more than the others.
+``rde_metal_eco`` is release 1.5's ECO revision with ``CONTROL.MARK_LIMIT`` added by a change of the metal and via layers alone (doc/spec.rst, "Metal-only revision").
+Its cells, fill, decap, taps, pins, outline and clock tree cells are those of the ECO revision, so its base-layer masks are the ECO revision's and only the masks in ``build/metal_eco/masks.rpt`` are made again: M2 to M7 and V1 to V6 (release 1.5 run, runs/28_release_1_5.rst); M1, M8, M9 and every base layer are the ECO revision's.
+It uses 10 cells of spare cluster 13, and its new flip-flop is one more sink of ``clknet_leaf_61_clk`` and one more register of scan chain 13, between ``u_cfg_port.enable`` and ``u_dispatch.access_outstanding``, so that chain holds one more flip-flop and inverts once more than the others.
 Its pins, their order and the LEF abstract are the ECO revision's, and its views are built by ``make views-metal`` into ``build/views_metal``.
 
 For software, CONTROL bit 1 is MARK_LIMIT (doc/interface.rst).
@@ -224,7 +224,7 @@ Chains 0 to 30 are clocked by ``clk`` and chain 31 by ``cfg_clk``.
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 In shift mode both clocks run at 100 MHz, ``scan_en`` is high, and the scan ports have 3.0 ns input and output delays.
-The kit's scan flip-flop has only an inverted output, so a chain inverts its data once for every flip-flop, and the length of each chain, and with it the polarity at ``scan_out``, can be read from the netlist: chains 0 to 30 hold 486 flip-flops each and chain 31 holds 137, and ``scripts/scan_chains.py`` writes every chain in order from a final netlist, as the scan check reads it.
+The kit's scan flip-flop has only an inverted output, so a chain inverts its data once for every flip-flop, and the length of each chain, and with it the polarity at ``scan_out``, can be read from the netlist: chains 0 to 30 hold 486 flip-flops each and chain 31 holds 139, and ``scripts/scan_chains.py`` writes every chain in order from a final netlist, as the scan check reads it.
 In operation ``scan_en`` must be held low.
 ``scan_out`` then shows the last flip-flop of each chain, which toggles with the logic, and may be left open.
 

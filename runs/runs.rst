@@ -63,4 +63,11 @@ release 1.4, ECO            15         sign-off          +71.6   0      +11.1   
 release 1.4, 1 GHz grade    15         sign-off          +18.5   0      +12.5   0         0      9,744        26_release_1_4.rst
 release 1.4, compact        15         sign-off          +85.1   0      +12.6   0         0      9,899        26_release_1_4.rst
 release 1.4, metal-only     15         sign-off          +71.6   0      +10.9   0         0      9,744        26_release_1_4.rst
+metal-only, mended ECO      15         GDS               +16.7   0      +14.8   \-        0      \-           27_register_port_reset.rst
+release 1.5, base           15         sign-off          +74.4   0      +12.4   0         0      9,790        28_release_1_5.rst
+release 1.5, ECO            15         sign-off          +61.8   0      +12.4   0         0      9,790        28_release_1_5.rst
+release 1.5, 1 GHz grade    15         sign-off          +17.8   0      +12.4   0         0      9,790        28_release_1_5.rst
+compact, old south pins     15         sign-off          +131.1  0      +10.2   0         0      10,104       28_release_1_5.rst
+release 1.5, compact        15         sign-off          +103.9  0      +11.5   0         0      9,888        28_release_1_5.rst
+release 1.5, metal-only     15         sign-off          +63.4   0      +12.5   0         0      9,790        28_release_1_5.rst
 ==========================  =========  ================  ======  =====  ======  ========  =====  ===========  ==========================
