@@ -83,6 +83,46 @@ static drop, VDD    1.70%           1.70%           1.99%            1.19%      
 power (mW)          108.2           108.2           125.6 at 1 GHz   108.2             108.2
 ==================  ==============  ==============  ===============  ================  ==================
 
+Excerpts of each level's sign-off report (``report.json``: worst setup, output setup and hold, port-register skew and clock-pin slew, drop):
+
+.. code-block:: text
+
+   rde
+      slack  setup/func/SS          0.074405 ns (at least 0), u_context_alloc.free[17]$_SDFF_PP1_/QN to u_context_store.park_context[2]$_DFF_P_/D
+      slack  output_setup/func/SS   0.18473 ns (at least 0), u_egress.out_header[412]$_DFF_P_/QN to out_header[412]
+      slack  hold/func/FF           0.012444 ns (at least 0), cfg_addr[0] to u_cfg_port.address_capture[0]$_DFF_P_/D
+      clocks port_skew/func/SS/clk  0.019011 ns (at most 0.0588), u_ingress.port_header[244]$_DFF_P_/CLK at 0.2742, mean 0.2932; 0 of 1151 port re
+      clocks slew/func/TT           36.94 ps (at most 60), u_ingress.port_header[436]$_DFF_P_/CLK; 0 of 15212 pins over
+      ir     drop/VDD               1.7004 % (at most 3), 11.9 mV at u_ready_lists.u_links.u_macro (60.912, 16.68)
+   rde_eco
+      slack  setup/func/SS          0.074406 ns (at least 0), u_context_alloc.free[17]$_SDFF_PP1_/QN to u_context_store.park_context[2]$_DFF_P_/D
+      slack  output_setup/func/SS   0.06179 ns (at least 0), u_egress.out_header[199]$_DFF_P_/QN to out_header[199]
+      slack  hold/func/FF           0.012444 ns (at least 0), cfg_addr[0] to u_cfg_port.address_capture[0]$_DFF_P_/D
+      clocks port_skew/func/SS/clk  0.018989 ns (at most 0.0588), u_ingress.port_header[244]$_DFF_P_/CLK at 0.2742, mean 0.2932; 0 of 1151 port re
+      clocks slew/func/TT           36.94 ps (at most 60), u_ingress.port_header[436]$_DFF_P_/CLK; 0 of 15212 pins over
+      ir     drop/VDD               1.7004 % (at most 3), 11.9 mV at u_ready_lists.u_links.u_macro (60.912, 16.68)
+   rde_1ghz
+      slack  setup/func/SS          0.017768 ns (at least 0), u_egress.sent_shadow$_SDFF_PP0_/QN to u_cfg_port.departures[31]$_SDFF_PP0_/D
+      slack  output_setup/func/SS   0.056257 ns (at least 0), u_egress.out_header[369]$_DFF_P_/QN to out_header[369]
+      slack  hold/func/FF           0.012444 ns (at least 0), cfg_addr[0] to u_cfg_port.address_capture[0]$_DFF_P_/D
+      clocks port_skew/func/SS/clk  0.019011 ns (at most 0.05), u_ingress.port_header[244]$_DFF_P_/CLK at 0.2742, mean 0.2932; 0 of 1151 port regi
+      clocks slew/func/TT           36.94 ps (at most 60), u_ingress.port_header[436]$_DFF_P_/CLK; 0 of 15212 pins over
+      ir     drop/VDD               1.9929 % (at most 3), 13.9 mV at u_ready_lists.u_links.u_macro (60.912, 16.68)
+   rde_compact
+      slack  setup/func/SS          0.1039 ns (at least 0), u_ingress.skid_count[1]$_SDFF_PP0_/QN to u_dispatch.packets[8]$_SDFF_PP0_/D
+      slack  output_setup/func/SS   0.18327 ns (at least 0), u_egress.out_header[453]$_DFF_P_/QN to out_header[453]
+      slack  hold/func/FF           0.011465 ns (at least 0), u_egress.g_slot[1].header[82]$_DFF_P_/QN to u_egress.g_slot[7].header[238]$_DFF_P_/S
+      clocks port_skew/func/SS/clk  0.021843 ns (at most 0.0588), u_egress.out_header[275]$_DFF_P_/CLK at 0.2941, mean 0.2723; 0 of 1153 port regi
+      clocks slew/func/TT           36.468 ps (at most 60), u_cfg_port.g_stage[7].value[23]$_DFF_P_/CLK; 0 of 15212 pins over
+      ir     drop/VDD               1.1943 % (at most 3), 8.36 mV at u_ready_lists.u_links.u_macro (80.508, 16.68)
+   rde_metal_eco
+      slack  setup/func/SS          0.074418 ns (at least 0), u_context_alloc.free[17]$_SDFF_PP1_/QN to u_context_store.park_context[2]$_DFF_P_/D
+      slack  output_setup/func/SS   0.063448 ns (at least 0), u_egress.out_header[199]$_DFF_P_/QN to out_header[199]
+      slack  hold/func/FF           0.01245 ns (at least 0), u_key_extract.key_header[454]$_DFF_P_/QN to u_match.lookup_header[454]$_DFF_P_/D
+      clocks port_skew/func/SS/clk  0.018994 ns (at most 0.0588), u_ingress.port_header[244]$_DFF_P_/CLK at 0.2742, mean 0.2932; 0 of 1151 port re
+      clocks slew/func/TT           36.94 ps (at most 60), u_ingress.port_header[436]$_DFF_P_/CLK; 0 of 15213 pins over
+      ir     drop/VDD               1.7004 % (at most 3), 11.9 mV at u_ready_lists.u_links.u_macro (60.912, 16.68)
+
 The worst setup path of the base, the speed grade aside, runs from ``u_context_alloc.free[17]`` into ``u_context_store.park_context[2]``, and that of the ECO and metal-only revisions is the moved east output ``out_header[199]`` against its 590 ps budget.
 The worst hold at FF is a register-port input (``cfg_addr[0]`` into its capture register) in the base, the ECO revision and the speed grade.
 Against release 1.4 setup fell at the base (by 34 ps), the ECO and metal-only revisions and the speed grade, and rose at the compact derivative, and the base's ``clk`` insertion delay rose from 262 to 293 ps at SS; all stay within their limits, and the cause was not examined.

@@ -84,7 +84,7 @@ Every figure of the base, the ECO revision, the speed grade and the metal-only r
 Every figure that rests on an SRAM macro (its timing view is typical-only, and its power is the specification's assumed full-rate figure, scaled to the clock for the speed grade) is an estimate, and so is the decap's capacitance (N times an `INVx1` input for `DECAPxN`).
 Functional cells are the standard cells that carry the logic; spare, tie, decap, filler and tap cells are counted apart.
 
-| Target | Specification | Base | ECO revision | 1 GHz speed grade | Compact derivative | Metal-only revision | Source (release 1.5) |
+| Target | Specification | Base | ECO revision | 1 GHz speed grade | Compact derivative | Metal-only revision | Source (release 1.5: commit 64df835, compact derivative 0c5b77c) |
 |---|---|---|---|---|---|---|---|
 | Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C; the grade 1 GHz (1.000 ns) | setup slack +74.4 ps | +61.8 ps | +17.8 ps at 1.000 ns | +103.9 ps | +63.4 ps | sign-off slack, func, SS |
 | Hold | met at FF with 8 ps uncertainty; +10 ps kept for flat chip timing | +12.4 ps (both modes) | +12.4 ps | +12.4 ps | +11.5 ps (both modes) | +12.5 ps (both modes) | sign-off slack, FF |
